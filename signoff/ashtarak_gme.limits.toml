@@ -79,3 +79,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 33.0
+
+# Outline at RTL freeze: 53% utilization over the L gives a 190.08 x 146.88 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 27919.0
