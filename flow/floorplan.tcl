@@ -25,64 +25,41 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the L
-# The L is its bounding box less the notch, so its area is W H (1 - nw nh)
-# with W = aspect H. Sizes snap to 2.16 um, a whole number of rows, sites and
-# M4 and M5 tracks.
+# Lay out the L
+# Die and core are both L-shaped polygons. The core keeps its margin from the
+# notch edges as from the outer edges, so rows, rails and straps end outside
+# the notch and the grid builder and router see the notch as outside the die.
 set grid 2.16
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
-set box_share [expr {1.0 - $notch_width_share * $notch_height_share}]
-set core_height [expr {sqrt($l_area / ($aspect_ratio * $box_share))}]
-set core_width [expr {$aspect_ratio * $core_height}]
-set core_height [expr {round($core_height / $grid) * $grid}]
-set core_width [expr {round($core_width / $grid) * $grid}]
-set notch_width [expr {round($notch_width_share * $core_width / $grid) * $grid}]
-set notch_height [expr {round($notch_height_share * $core_height / $grid) * $grid}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set core_right [expr {$core_margin + $core_width}]
-set core_top [expr {$core_margin + $core_height}]
-set notch_left [expr {$core_right - $notch_width}]
-set notch_bottom [expr {$core_top - $notch_height}]
-set l_area [expr {$core_width * $core_height - $notch_width * $notch_height}]
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, die %.2f x %.2f um, notch %.2f x %.2f um, utilization %.1f%% over the L" \
-  $cell_area $macro_area $die_width $die_height [expr {$notch_width + $core_margin}] [expr {$notch_height + $core_margin}] \
-  [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
+set notch_left [expr {$die_width - $notch_width}]
+set notch_bottom [expr {$die_height - $notch_height}]
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+set core_notch_left [expr {$notch_left - $core_margin}]
+set core_notch_bottom [expr {$notch_bottom - $core_margin}]
+set die_outline [list 0 0 $die_width 0 $die_width $notch_bottom $notch_left $notch_bottom $notch_left $die_height 0 $die_height]
+set core_outline [list $core_margin $core_margin $core_right $core_margin $core_right $core_notch_bottom \
+  $core_notch_left $core_notch_bottom $core_notch_left $core_top $core_margin $core_top]
+set l_area [expr {($core_right - $core_margin) * ($core_top - $core_margin) - ($core_right - $core_notch_left) * ($core_top - $core_notch_bottom)}]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, die %.2f x %.2f um less the notch %.2f x %.2f um, core L %.1f um2, utilization %.1f%% over the L" \
+  $cell_area $macro_area $die_width $die_height $notch_width $notch_height $l_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
 
 # Record the sizing for the floorplan check
 odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
 odb::dbDoubleProperty_create $block synthesized_macro_area $macro_area
 
 # Make die, core and rows
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin $core_right $core_top] -site $site
+initialize_floorplan -die_area $die_outline -core_area $core_outline -site $site
 source $platform/openRoad/make_tracks.tcl
 
-# Cut the rows at the notch
-set notch_x [expr {round($notch_left * $dbu)}]
-set notch_y [expr {round($notch_bottom * $dbu)}]
-foreach row [$block getRows] {
-  lassign [$row getOrigin] x y
-  set row_top [expr {$y + [[$row getSite] getHeight]}]
-  if {$row_top <= $notch_y} continue
-  set sites [expr {($notch_x - $x) / [[$row getSite] getWidth]}]
-  set name [$row getName]
-  set site_master [$row getSite]
-  set orient [$row getOrient]
-  odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site_master $x $y $orient HORIZONTAL $sites [$site_master getWidth]
-}
-
 # Block the notch
-# Nothing is placed in the notch or routed over it, because the chip puts
-# another macro there.
-odb::dbBlockage_create $block $notch_x $notch_y [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
-set notch_edge_x [expr {round(($notch_left + $core_margin) * $dbu)}]
-set notch_edge_y [expr {round(($notch_bottom + $core_margin) * $dbu)}]
+# The notch lies outside the die, and is also blocked for placement and on
+# every routing layer, so that no step puts anything there.
+set notch_box [list [expr {round($notch_left * $dbu)}] [expr {round($notch_bottom * $dbu)}] \
+  [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+odb::dbBlockage_create $block {*}$notch_box
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
-  odb::dbObstruction_create $block $layer $notch_edge_x $notch_edge_y \
-    [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+  odb::dbObstruction_create $block $layer {*}$notch_box
 }
 
 source flow/macros.tcl

@@ -35,13 +35,16 @@ foreach {left right} [list $r0 $r1 $r2 $r3] {
   place_macro -macro_name $right -location [list $x $bank_y] -orientation R0
   set x [expr {$x + $bank_width + $bank_pair_gap}]
 }
-if {$x - $bank_pair_gap + $macro_halo > $notch_left} {
-  error "the reference banks reach past the notch at x = $notch_left um"
+if {$x - $bank_pair_gap + $macro_halo > $core_notch_left} {
+  error "the reference banks reach past the notch at x = $core_notch_left um"
 }
 
 # Place source banks
-# The source pair faces its own channel at the elbow, under the notch.
-set bank_y [expr {$notch_bottom - $bank_height}]
+# The source pair faces its own channel at the elbow, with its top on the
+# core's edge under the notch. Wires from the channel to the gather and the
+# left arm cross the top of S0 in the die margin along the notch, because
+# the bank itself blocks M2 to M4.
+set bank_y [expr {$core_notch_bottom - $bank_height}]
 set x $notch_left
 place_macro -macro_name $s0 -location [list $x $bank_y] -orientation MY
 set x [expr {$x + $bank_width + $bank_channel}]

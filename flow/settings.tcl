@@ -23,12 +23,12 @@ set corner_names {slow fast}
 set corner_tags {slow SS fast FF}
 
 # Floorplan
-# The L is sized over its own area, cells and macros, at the starting
-# utilization. The notch takes the top-right corner.
-set utilization 0.53
-set aspect_ratio 1.3
-set notch_width_share 0.40
-set notch_height_share 0.35
+# The outline was fixed at RTL freeze from the synthesized area, at 53%
+# utilization over the L. The notch takes the top-right corner of the die.
+set die_width 190.08
+set die_height 146.88
+set notch_width 75.60
+set notch_height 51.84
 set core_margin 2.16
 
 # Macros
@@ -42,16 +42,21 @@ set pin_layer_left M4
 set pin_layer_bottom M5
 
 # Power grid
+# The vertical straps are spaced for the filter pairs' vertical wiring. An
+# M5 pair with the rail vias under it, or an M7 pair, takes about a third of
+# the vertical tracks of the gcells it crosses, and at half these pitches
+# global routing of the L overflowed in those columns. The horizontal M6
+# straps keep their pitch, so every M5 strap is fed every 5.4 um.
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 5.4
+set m5_pitch 10.8
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m7_width 0.288
 set m7_spacing 0.192
-set m7_pitch 10.8
+set m7_pitch 21.6
 set mesh_width 1.6
 set mesh_spacing 1.0
 set mesh_pitch 21.6
