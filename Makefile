@@ -51,11 +51,11 @@ signoff: gds views
 # Project checks on the final layout
 final-checks: $(BLOCK_DIR)/final/final.odb
 	status=0; \
-	for step in report_clocks report_vt xprop; do \
+	for step in report_clocks report_clock_gating report_vt xprop check_floorplan_final; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(BLOCK_DIR)/final/final.v || status=1; \
-	for script in check_floorplan report_stall_slack report_crossing_slack; do \
+	for script in report_stall_slack report_crossing_slack; do \
 	  LAYOUT_DB=$(FINAL_DB) SPEF_FILE=$(abspath $(BLOCK_DIR)/final/final.spef) $(call lay_out,scripts/$$script.tcl,$(BLOCK_DIR)/final/$$script.log) || status=1; \
 	  grep -h "^PASS\|^FAIL\|^NOTE\|^Stall slack:\|^Crossing slack:" $(BLOCK_DIR)/final/$$script.log; \
 	done; \

@@ -72,12 +72,20 @@ stall_slack: $(BLOCK_DIR)/place/place.odb
 	  || { tail -20 $(BLOCK_DIR)/place/stall_slack.log; exit 1; }
 	grep -h "^Stall slack:" $(BLOCK_DIR)/place/stall_slack.log
 
-# Floorplan and scan targets of the placed block
-.PHONY: check_floorplan
+# Floorplan and scan targets of the placed and the final block
+# $(call check_floorplan,DATABASE,LOG)
+.PHONY: check_floorplan check_floorplan_final
+define check_floorplan
+	LAYOUT_DB=$(abspath $(1)) $(call lay_out,scripts/check_floorplan.tcl,$(2)) \
+	  || { grep -h "^PASS\|^FAIL\|^NOTE\|rror" $(2); exit 1; }
+	grep -h "^PASS\|^FAIL\|^NOTE" $(2)
+endef
+
 check_floorplan: $(BLOCK_DIR)/place/place.odb
-	LAYOUT_DB=$(abspath $<) $(call lay_out,scripts/check_floorplan.tcl,$(BLOCK_DIR)/place/check_floorplan.log) \
-	  || { grep -h "^PASS\|^FAIL\|^NOTE\|rror" $(BLOCK_DIR)/place/check_floorplan.log; exit 1; }
-	grep -h "^PASS\|^FAIL\|^NOTE" $(BLOCK_DIR)/place/check_floorplan.log
+	$(call check_floorplan,$<,$(BLOCK_DIR)/place/check_floorplan.log)
+
+check_floorplan_final: $(BLOCK_DIR)/final/final.odb
+	$(call check_floorplan,$<,$(BLOCK_DIR)/final/check_floorplan.log)
 
 # Slack of the paths between core_clk and axi_clk, with the clock pin skew
 .PHONY: crossing_slack
@@ -172,6 +180,17 @@ report_clocks: $(BLOCK_DIR)/final/final.odb $(BLOCK_DIR)/final/final.spef
 	  $(call lay_out,scripts/report_clocks.tcl,$(BLOCK_DIR)/final/report_clocks.log) \
 	  || { grep -h "^PASS\|^FAIL\|^NOTE\|rror" $(BLOCK_DIR)/final/report_clocks.log; exit 1; }
 	grep -h "^PASS\|^FAIL\|^NOTE" $(BLOCK_DIR)/final/report_clocks.log
+
+# Clock gating of the final layout and the clock power of the workload
+# The power figures are the sign-off's, from its report on the same final DEF.
+.PHONY: report_clock_gating
+POWER_REPORT ?= $(BUILD)/signoff/$(DESIGN_TOP)/report.json
+
+report_clock_gating: $(BLOCK_DIR)/final/final.odb $(BLOCK_DIR)/final/final.def
+	LAYOUT_DB=$(abspath $<) LAYOUT_DEF=$(BLOCK_DIR)/final/final.def POWER_REPORT=$(abspath $(POWER_REPORT)) \
+	  $(call lay_out,scripts/report_clock_gating.tcl,$(BLOCK_DIR)/final/report_clock_gating.log) \
+	  || { grep -h "^Clock gating:\|rror" $(BLOCK_DIR)/final/report_clock_gating.log; exit 1; }
+	grep -h "^Clock gating:" $(BLOCK_DIR)/final/report_clock_gating.log
 
 # SLVT share of the final layout
 report_vt: $(BLOCK_DIR)/final/final.odb

@@ -1,9 +1,25 @@
 # Floorplan and scan check
 
+# Read the settings
+# The outline and the notch are the settings' figures, fixed at RTL freeze,
+# and never the layout's own blockages or die. The floorplan script computes
+# variables of the same names, so they are copied as soon as the settings
+# are read.
+source flow/setup.tcl
+foreach name {die_width die_height notch_width notch_height core_margin} {
+  if {![info exists $name]} {
+    error "the layout settings give no $name"
+  }
+}
+set outline_width $die_width
+set outline_height $die_height
+set outline_notch_width $notch_width
+set outline_notch_height $notch_height
+set outline_margin $core_margin
+source flow/scan.tcl
+
 # Read the layout
 # LAYOUT_DB names a database of the layout flow, from the floorplan on.
-source flow/setup.tcl
-source flow/scan.tcl
 set layout $::env(LAYOUT_DB)
 puts "Floorplan check: reading $layout"
 read_db $layout
@@ -26,12 +42,12 @@ set left_ports {fill_* axi_* core_clk axi_clk core_rst_n axi_rst_n scan_*}
 set bottom_ports {cand_* res_*}
 
 # Record each check
-set failures 0
+set failed {}
 proc judge {name passed detail} {
-  global failures
+  global failed
   puts [format "%-4s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
   if {!$passed} {
-    incr failures
+    dict set failed $name 1
   }
 }
 proc um {value} {
@@ -41,43 +57,78 @@ proc um {value} {
 proc within {value target tolerance} {
   return [expr {abs($value - $target) <= $tolerance}]
 }
+proc box_um {x_min y_min x_max y_max} {
+  return [format "(%.2f, %.2f) to (%.2f, %.2f)" [um $x_min] [um $y_min] [um $x_max] [um $y_max]]
+}
 
-# Measure die, core and notch
-# The notch is the hard placement blockage in the die's top-right corner.
+# Place the declared notch
+# Die coordinates start at the die's bottom-left corner, which the floorplan
+# puts at the origin.
+set notch_left [expr {round(($outline_width - $outline_notch_width) * $dbu)}]
+set notch_bottom [expr {round(($outline_height - $outline_notch_height) * $dbu)}]
+set notch_right [expr {round($outline_width * $dbu)}]
+set notch_top [expr {round($outline_height * $dbu)}]
+
+# Check the outline against the settings
+# The die is the L itself, and the core is the L inset by the core margin
+# from every edge, the notch edges included.
+set margin [expr {round($outline_margin * $dbu)}]
+set core_notch_left [expr {$notch_left - $margin}]
+set core_notch_bottom [expr {$notch_bottom - $margin}]
+set die_declared [list 0 0 $notch_right 0 $notch_right $notch_bottom $notch_left $notch_bottom $notch_left $notch_top 0 $notch_top]
+set core_declared [list $margin $margin [expr {$notch_right - $margin}] $margin [expr {$notch_right - $margin}] $core_notch_bottom \
+  $core_notch_left $core_notch_bottom $core_notch_left [expr {$notch_top - $margin}] $margin [expr {$notch_top - $margin}]]
+proc corner_set {points} {
+  return [lsort -unique [lmap point $points { join $point , }]]
+}
+proc corner_list {flat} {
+  return [lsort -unique [lmap {x y} $flat { join [list $x $y] , }]]
+}
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_width [um [$die dx]]
-set die_height [um [$die dy]]
-set core_right [$core xMax]
 set core_top [$core yMax]
-set notch ""
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0 && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-    set notch $box
+set die_found [corner_set [[$block getDieAreaPolygon] getPoints]]
+set core_found [corner_set [[$block getCoreAreaPolygon] getPoints]]
+set aspect [expr {$outline_width / $outline_height}]
+set outline_faults {}
+if {$die_found ne [corner_list $die_declared]} {
+  lappend outline_faults "die corners $die_found, declared [corner_list $die_declared]"
+}
+# The database keeps the core as its bounding box, so the rows show the L.
+set core_box [list $margin $margin [expr {$notch_right - $margin}] $margin \
+  [expr {$notch_right - $margin}] [expr {$notch_top - $margin}] $margin [expr {$notch_top - $margin}]]
+if {$core_found ne [corner_list $core_declared] && $core_found ne [corner_list $core_box]} {
+  lappend outline_faults "core corners $core_found, declared [corner_list $core_declared]"
+}
+set band_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > $core_notch_left && [$box yMax] > $core_notch_bottom} {
+    incr band_rows
   }
 }
-if {$notch eq ""} {
-  judge notch 0 "no hard placement blockage in the top-right corner"
-  error "the floorplan has no notch"
+if {$band_rows} {
+  lappend outline_faults "$band_rows rows reach into the core margin along the notch"
 }
-set notch_left [$notch xMin]
-set notch_bottom [$notch yMin]
-set notch_width [um [expr {[$die xMax] - $notch_left}]]
-set notch_height [um [expr {[$die yMax] - $notch_bottom}]]
-set l_area [expr {[um [$core dx]] * [um [$core dy]] - [um [expr {$core_right - $notch_left}]] * [um [expr {$core_top - $notch_bottom}]]}]
-
-# Check the outline
-set aspect [expr {$die_width / $die_height}]
-judge outline [within $aspect $target_aspect 0.05] [format "die %.2f x %.2f um, aspect %.3f" $die_width $die_height $aspect]
-set width_share [expr {$notch_width / $die_width}]
-set height_share [expr {$notch_height / $die_height}]
+if {![llength $outline_faults]} {
+  set detail [format "L die %.2f x %.2f um less the notch, core %.2f um inside every edge, aspect %.3f" \
+    $outline_width $outline_height $outline_margin $aspect]
+} else {
+  set detail [join $outline_faults "; "]
+}
+judge outline [expr {![llength $outline_faults] && [within $aspect $target_aspect 0.05]}] $detail
+set width_share [expr {$outline_notch_width / $outline_width}]
+set height_share [expr {$outline_notch_height / $outline_height}]
 judge notch [expr {[within $width_share $target_notch_width 0.03] && [within $height_share $target_notch_height 0.03]}] \
-  [format "top right, %.2f x %.2f um, %.1f%% x %.1f%% of the die" $notch_width $notch_height [expr {100 * $width_share}] [expr {100 * $height_share}]]
+  [format "top right, %.2f x %.2f um, %.1f%% x %.1f%% of the die, %s um" $outline_notch_width $outline_notch_height \
+    [expr {100 * $width_share}] [expr {100 * $height_share}] [box_um $notch_left $notch_bottom $notch_right $notch_top]]
 
 # Check utilization over the L
-# The outline comes from the synthesized area; the placed figure counts
+# The L core is the die less the notch, inset by the core margin along every
+# edge. The outline comes from the synthesized area; the placed figure counts
 # every cell and macro now in the core, fill and taps aside.
+set l_area [expr {($outline_width - 2 * $outline_margin) * ($outline_height - 2 * $outline_margin) \
+  - $outline_notch_width * $outline_notch_height}]
 set cell_property [odb::dbDoubleProperty_find $block synthesized_cell_area]
 set macro_property [odb::dbDoubleProperty_find $block synthesized_macro_area]
 if {$cell_property eq "NULL" || $macro_property eq "NULL"} {
@@ -95,37 +146,184 @@ if {$cell_property eq "NULL" || $macro_property eq "NULL"} {
     [format "%.1f%% of the L (%.0f um2) at synthesis, %.1f%% placed" $start $l_area [expr {100.0 * $used / $l_area}]]
 }
 
-# Check the notch is empty and blocked
-set intruders {}
+# Count the shapes in the notch
+# A shape counts when its interior overlaps the notch, and one that only
+# touches an edge does not. Its reach is how far it goes past the nearer of
+# the notch's inner edges. Placement blockages and obstructions mark the
+# notch and are not counted.
+set found {}
+proc count_shape {kind x_min y_min x_max y_max} {
+  global notch_left notch_bottom notch_right notch_top found
+  if {$x_min >= $notch_right || $x_max <= $notch_left || $y_min >= $notch_top || $y_max <= $notch_bottom} {
+    return
+  }
+  set reach [expr {min(min($x_max, $notch_right) - $notch_left, min($y_max, $notch_top) - $notch_bottom)}]
+  if {[dict exists $found $kind]} {
+    lassign [dict get $found $kind] count deepest
+    dict set found $kind [list [incr count] [expr {max($deepest, $reach)}]]
+  } else {
+    dict set found $kind [list 1 $reach]
+  }
+}
+proc count_box {kind box} {
+  count_shape $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Count cells, macros and rows
 foreach inst [$block getInsts] {
-  if {[$inst isPlaced] && [[$inst getBBox] xMax] > $notch_left && [[$inst getBBox] yMax] > $notch_bottom} {
-    lappend intruders [$inst getName]
+  if {[$inst isPlaced]} {
+    count_box [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}] [$inst getBBox]
   }
 }
 foreach row [$block getRows] {
-  if {[[$row getBBox] xMax] > $notch_left && [[$row getBBox] yMax] > $notch_bottom} {
-    lappend intruders [$row getName]
+  count_box row [$row getBBox]
+}
+
+# Count pin shapes
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      count_box "pin [[$box getTechLayer] getName]" $box
+    }
   }
 }
-set margin [expr {[$core xMin] - [$die xMin]}]
+
+# Count special wires and vias
+# A via is counted by the shapes it has on each of its layers.
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        foreach shape [$box getViaBoxes] {
+          count_box "special via [[$shape getTechLayer] getName]" $shape
+        }
+      } else {
+        count_box "special wire [[$box getTechLayer] getName]" $box
+      }
+    }
+  }
+}
+
+# Count signal wires and vias
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      count_box "signal wire [[$shape getTechLayer] getName]" $shape
+      continue
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    if {$via eq "NULL"} {
+      error "a via of [$net getName] names no via definition"
+    }
+    lassign [$shape getViaXY] x y
+    foreach box [$via getBoxes] {
+      count_shape "signal via [[$box getTechLayer] getName]" \
+        [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+    }
+  }
+}
+
+# Report the shapes by kind and layer
+set layers [concat {{}} [lmap layer [$tech getLayers] { $layer getName }]]
+set lines {}
+set total 0
+set deepest 0
+foreach kind {cell macro row pin {special wire} {special via} {signal wire} {signal via}} {
+  foreach layer $layers {
+    set key [string trim "$kind $layer"]
+    if {![dict exists $found $key]} continue
+    lassign [dict get $found $key] count reach
+    lappend lines [format "%-17s %6d %s, up to %.3f um deep" $key $count [expr {$count == 1 ? "shape" : "shapes"}] [um $reach]]
+    incr total $count
+    set deepest [expr {max($deepest, $reach)}]
+  }
+}
+if {[llength $lines] != [dict size $found]} {
+  error "shapes of unlisted kinds in the notch: [dict keys $found]"
+}
+if {$total} {
+  judge notch_empty 0 [format "%d shapes overlap the notch, up to %.3f um deep" $total [um $deepest]]
+  foreach line $lines {
+    judge notch_empty 0 $line
+  }
+} else {
+  judge notch_empty 1 "no cell, macro, row, pin, special or signal shape overlaps the notch"
+}
+
+# Check the notch is blocked
+# Either the die leaves the notch out, or every routing layer has one
+# obstruction over the whole notch.
+proc clears_notch {points} {
+  global notch_left notch_bottom notch_right notch_top
+  if {[lindex $points 0] ne [lindex $points end]} {
+    lappend points [lindex $points 0]
+  }
+  set x [expr {($notch_left + $notch_right) / 2.0}]
+  set y [expr {($notch_bottom + $notch_top) / 2.0}]
+  set inside 0
+  foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    if {$x0 == $x1} {
+      if {$x0 > $notch_left && $x0 < $notch_right && max($y0, $y1) > $notch_bottom && min($y0, $y1) < $notch_top} {
+        return 0
+      }
+      if {$x0 > $x && ($y0 > $y) != ($y1 > $y)} {
+        set inside [expr {!$inside}]
+      }
+    } elseif {$y0 == $y1} {
+      if {$y0 > $notch_bottom && $y0 < $notch_top && max($x0, $x1) > $notch_left && min($x0, $x1) < $notch_right} {
+        return 0
+      }
+    } else {
+      error "the outline has a slanted edge from ($x0, $y0) to ($x1, $y1)"
+    }
+  }
+  return [expr {!$inside}]
+}
+proc describe_outline {name points} {
+  set corners [llength [lsort -unique $points]]
+  set verdict [expr {[clears_notch $points] ? "leaves out" : "covers"}]
+  return "$name polygon of $corners corners $verdict the notch"
+}
+set die_points [[$block getDieAreaPolygon] getPoints]
+set outlines "[describe_outline die $die_points], [describe_outline core [[$block getCoreAreaPolygon] getPoints]]"
 set open_layers {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
-  set covered 0
+  set shortfall ""
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box getTechLayer] eq $layer && [$box xMin] <= $notch_left + $margin && [$box yMin] <= $notch_bottom + $margin \
-        && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
-      set covered 1
+    if {[$box getTechLayer] ne $layer} continue
+    set gap [expr {max(0, [$box xMin] - $notch_left, [$box yMin] - $notch_bottom, $notch_right - [$box xMax], $notch_top - [$box yMax])}]
+    if {$shortfall eq "" || $gap < $shortfall} {
+      set shortfall $gap
     }
   }
-  if {!$covered} {
-    lappend open_layers [$layer getName]
+  if {$shortfall eq ""} {
+    dict lappend open_layers "no obstruction" [$layer getName]
+  } elseif {$shortfall > 0} {
+    dict lappend open_layers [format "obstruction %.3f um short of the notch" [um $shortfall]] [$layer getName]
   }
 }
-judge notch_blocked [expr {![llength $intruders] && ![llength $open_layers]}] \
-  [format "%d cells or rows inside, routing layers open over it: %s" [llength $intruders] \
-    [expr {[llength $open_layers] ? $open_layers : "none"}]]
+if {[clears_notch $die_points]} {
+  judge notch_blocked 1 $outlines
+} elseif {![dict size $open_layers]} {
+  judge notch_blocked 1 "every routing layer has an obstruction over the whole notch ($outlines)"
+} else {
+  judge notch_blocked 0 $outlines
+  dict for {shortfall names} $open_layers {
+    judge notch_blocked 0 "$names: $shortfall"
+  }
+}
 
 # Find the banks
 set banks {}
@@ -165,13 +363,13 @@ foreach name $reference {
   if {abs([$box yMax] - $core_top) > $dbu} {
     lappend faults "$name is not at the top of the left arm"
   }
-  if {[um [$box xMin]] < $target_left_keepout || [$box xMax] > $notch_left} {
+  if {[um [$box xMin]] < $target_left_keepout || [$box xMax] > $core_notch_left} {
     lappend faults "$name leaves the arm or the left strip"
   }
 }
 foreach name $source {
   set box [[dict get $banks $name] getBBox]
-  if {abs([$box yMax] - $notch_bottom) > $dbu || [$box xMin] < $notch_left - $dbu} {
+  if {abs([$box yMax] - $core_notch_bottom) > $dbu || [$box xMin] < $core_notch_left - $dbu} {
     lappend faults "$name is not under the notch"
   }
 }
@@ -245,7 +443,7 @@ foreach bterm [$block getBTerms] {
       if {$side ne $wanted || $side eq "other"} {
         lappend faults "$name on the $side edge"
       }
-      if {$name eq "core_clk" && ![within [um [$box yCenter]] [expr {$die_height / 2}] [expr {0.1 * $die_height}]]} {
+      if {$name eq "core_clk" && ![within [um [$box yCenter]] [expr {$outline_height / 2}] [expr {0.1 * $outline_height}]]} {
         lappend faults "core_clk at y [um [$box yCenter]] um, not near mid-height"
       }
     }
@@ -353,7 +551,7 @@ if {!$stitched && !$placed} {
 }
 
 # Verdict
-if {$failures} {
-  error "$failures floorplan checks failed"
+if {[dict size $failed]} {
+  error "[dict size $failed] floorplan checks failed: [dict keys $failed]"
 }
 puts "Floorplan check: all passed"
