@@ -10,7 +10,8 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Place globally for timing
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density \
+  -routability_target_rc_metric $routability_target
 
 # Stitch the scan chains
 stitch_scan_chains $scan_chains $scan_band_height $synchronizer_first_stage

@@ -42,21 +42,16 @@ set pin_layer_left M4
 set pin_layer_bottom M5
 
 # Power grid
-# The vertical straps are spaced for the filter pairs' vertical wiring. An
-# M5 pair with the rail vias under it, or an M7 pair, takes about a third of
-# the vertical tracks of the gcells it crosses, and at half these pitches
-# global routing of the L overflowed in those columns. The horizontal M6
-# straps keep their pitch, so every M5 strap is fed every 5.4 um.
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 10.8
+set m5_pitch 5.4
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m7_width 0.288
 set m7_spacing 0.192
-set m7_pitch 21.6
+set m7_pitch 10.8
 set mesh_width 1.6
 set mesh_spacing 1.0
 set mesh_pitch 21.6
@@ -72,7 +67,11 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Placement
+# Cells in congested areas are swollen until the routes there need at most
+# nine tenths of the tracks. The filter pairs fill the waist of the L, and at
+# the placer's default of the full share global routing overflowed there.
 set place_density 0.62
+set routability_target 0.9
 
 # Scan chains
 # A chain may not end on the first stage of a reset synchronizer.
@@ -128,6 +127,8 @@ if {[info exists ::env(VIEW_CORNER)]} {
   set corner_tags [list $::env(VIEW_CORNER) [dict get $corner_tags $::env(VIEW_CORNER)]]
 }
 set abstract_corner slow
+set supply_pin_layer M9
+set supply_pins {VDD POWER VSS GROUND}
 
 # ECO
 # A timing ECO on the routed layout repairs with extracted parasitics, so it
