@@ -8,7 +8,7 @@ include flow/flow.mk
 include scripts/simulation.mk
 include tools/equiv.mk
 
-.PHONY: test model-check unit bench signoff-function early signoff final-checks picture
+.PHONY: test model-check unit bench signoff-function early signoff release final-checks picture
 
 # Checks that every landing runs
 test:
@@ -39,19 +39,27 @@ early: $(BLOCK_DIR)/place/place.odb
 # Rebuilds the block to GDS and its views, runs the sign-off command, then the
 # project's own checks on the final layout. Every step runs even after a
 # failure, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews the record of figures in runs/.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 FINAL_DB := $(abspath $(BLOCK_DIR)/final/final.odb)
 
 signoff: gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	exit $$status
+
+# Release sign-off
+# Run after make signoff on the same build: the release bars allow nothing
+# open.
+release: gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
 
 # Project checks on the final layout
 final-checks: $(BLOCK_DIR)/final/final.odb
 	status=0; \
-	for step in report_clocks report_clock_gating report_vt xprop check_floorplan_final; do \
+	for step in report_clocks report_clock_gating report_vt xprop check_floorplan_final check_views; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(BLOCK_DIR)/final/final.v || status=1; \

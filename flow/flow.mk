@@ -100,7 +100,8 @@ cts: $(BLOCK_DIR)/cts/cts.odb
 route: $(BLOCK_DIR)/route/route.odb
 finish: $(BLOCK_DIR)/final/final.odb
 gds: $(BLOCK_DIR)/final/final.gds
-views: $(addprefix $(BLOCK_DIR)/views/$(DESIGN_TOP),.lef _SS.lib _FF.lib .v .spef .sdc .gds)
+VIEW_MODES := func shift
+views: $(addprefix $(BLOCK_DIR)/views/$(DESIGN_TOP),.lef _SS.lib _FF.lib .v .spef .gds $(VIEW_MODES:%=_%.sdc))
 
 # Clock trees and timing repair
 CTS_INPUTS := $(BLOCK_DIR)/place/place.odb $(LAYOUT_SCRIPTS) flow/cts.tcl $(CONSTRAINTS)
@@ -155,9 +156,17 @@ $(BLOCK_DIR)/final/final.gds: $(BLOCK_DIR)/final/gds.sha256
 	grep -h "^gds:" $(@D)/gds.log
 
 # Hand-off views
-# Each Liberty view comes from a session with its corner alone.
-$(BLOCK_DIR)/views/inputs.sha256: $(BLOCK_DIR)/final/final.odb FORCE
-	$(call stamp,$(LAYOUT_VERSION),$(BLOCK_DIR)/final/final.odb $(BLOCK_DIR)/final/final.spef $(LAYOUT_SCRIPTS) flow/views.tcl $(CONSTRAINTS))
+# The views are made only from a layout that passes the floorplan check,
+# because the abstract frees the declared notch whatever the layout leaves
+# in it. Each Liberty view comes from a session with its corner alone, and
+# each mode's constraints from a session of their own.
+$(BLOCK_DIR)/final/floorplan.passed: $(BLOCK_DIR)/final/final.odb scripts/check_floorplan.tcl $(LAYOUT_SCRIPTS)
+	rm -f $@
+	$(call check_floorplan,$<,$(@D)/check_floorplan.log)
+	touch $@
+
+$(BLOCK_DIR)/views/inputs.sha256: $(BLOCK_DIR)/final/final.odb $(BLOCK_DIR)/final/floorplan.passed FORCE
+	$(call stamp,$(LAYOUT_VERSION),$(BLOCK_DIR)/final/final.odb $(BLOCK_DIR)/final/final.spef $(LAYOUT_SCRIPTS) flow/views.tcl flow/views_sdc.tcl $(CONSTRAINTS))
 
 $(BLOCK_DIR)/views/$(DESIGN_TOP)_SS.lib $(BLOCK_DIR)/views/$(DESIGN_TOP).lef &: $(BLOCK_DIR)/views/inputs.sha256
 	VIEW_CORNER=slow $(call lay_out,flow/views.tcl,$(@D)/views_slow.log) \
@@ -169,9 +178,61 @@ $(BLOCK_DIR)/views/$(DESIGN_TOP)_FF.lib: $(BLOCK_DIR)/views/inputs.sha256
 	  || { tail -20 $(@D)/views_fast.log; exit 1; }
 	grep -h "^Views:" $(@D)/views_fast.log
 
-$(BLOCK_DIR)/views/$(DESIGN_TOP).%: $(BLOCK_DIR)/final/final.%
-	mkdir -p $(@D)
+$(BLOCK_DIR)/views/$(DESIGN_TOP)_%.sdc: $(BLOCK_DIR)/views/inputs.sha256
+	VIEW_MODE=$* $(call lay_out,flow/views_sdc.tcl,$(@D)/views_$*.log) \
+	  || { tail -20 $(@D)/views_$*.log; exit 1; }
+	grep -h "^Views:" $(@D)/views_$*.log
+
+$(BLOCK_DIR)/views/$(DESIGN_TOP).%: $(BLOCK_DIR)/final/final.% $(BLOCK_DIR)/views/inputs.sha256
 	cp $< $@
+
+# Views kept with the release
+# The abstract and the timing views are committed under views/, where the
+# sign-off's rebuilt check compares them with the ones just built.
+RELEASE_VIEWS := $(addprefix $(DESIGN_TOP),.lef _SS.lib _FF.lib)
+
+.PHONY: release-views
+release-views: $(addprefix $(BLOCK_DIR)/views/,$(RELEASE_VIEWS))
+	mkdir -p views
+	cp $^ views/
+	@echo "Views: copied $(RELEASE_VIEWS) into views/"
+
+# Views as the chip reads them
+# Each corner is timed twice: the block from its routed database, and a
+# wrapper around the abstract and the timing view. CHECKED_VIEWS names
+# another folder of views to check, such as one of faulty_views.
+CHECKED_VIEWS ?= $(BLOCK_DIR)/views
+CHECK_VIEWS_LOG := $(CHECKED_VIEWS)/check_views
+
+.PHONY: check_views
+check_views: $(addprefix $(CHECKED_VIEWS)/,$(RELEASE_VIEWS)) $(BLOCK_DIR)/final/final.odb $(BLOCK_DIR)/final/final.spef
+	status=0; \
+	for corner in slow fast; do \
+	  for side in block view; do \
+	    CHECK_SIDE=$$side CHECK_CORNER=$$corner VIEWS_DIR=$(abspath $(CHECKED_VIEWS)) \
+	      $(call lay_out,scripts/check_views.tcl,$(CHECK_VIEWS_LOG)_$${corner}_$$side.log) \
+	      || { grep -h "rror" $(CHECK_VIEWS_LOG)_$${corner}_$$side.log; status=1; }; \
+	    grep -h "^PASS\|^FAIL\|^NOTE" $(CHECK_VIEWS_LOG)_$${corner}_$$side.log; \
+	  done; \
+	done; \
+	exit $$status
+
+# Faulty views for the view check
+# Each folder holds the good abstract and views but for one fault: the slow
+# view with the clock pins' drivers counted into its arcs, or the fast view
+# made with both corners loaded. check_views must fail on each.
+FAULTY_VIEWS := $(BLOCK_DIR)/faulty_views
+
+.PHONY: faulty_views
+faulty_views: $(BLOCK_DIR)/views/inputs.sha256 $(addprefix $(BLOCK_DIR)/views/,$(RELEASE_VIEWS))
+	for fault in drivers corners; do \
+	  mkdir -p $(FAULTY_VIEWS)/$$fault; \
+	  cp $(addprefix $(BLOCK_DIR)/views/,$(RELEASE_VIEWS)) $(FAULTY_VIEWS)/$$fault/; \
+	  VIEW_FAULT=$$fault FAULTY_DIR=$(abspath $(FAULTY_VIEWS))/$$fault \
+	    $(call lay_out,scripts/faulty_views.tcl,$(FAULTY_VIEWS)/$$fault/faulty_views.log) \
+	    || { tail -20 $(FAULTY_VIEWS)/$$fault/faulty_views.log; exit 1; }; \
+	  grep -h "^Faulty views:" $(FAULTY_VIEWS)/$$fault/faulty_views.log; \
+	done
 
 # Clock tree figures of the final layout
 .PHONY: report_clocks report_vt

@@ -21,6 +21,19 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Hand-off views kept with the release, made by make views and copied by make release-views
+[[rebuilt]]
+committed = "views/ashtarak_gme.lef"
+built = "$build/ashtarak_gme/views/ashtarak_gme.lef"
+
+[[rebuilt]]
+committed = "views/ashtarak_gme_SS.lib"
+built = "$build/ashtarak_gme/views/ashtarak_gme_SS.lib"
+
+[[rebuilt]]
+committed = "views/ashtarak_gme_FF.lib"
+built = "$build/ashtarak_gme/views/ashtarak_gme_FF.lib"
+
 # Memories
 [[macro]]
 name = "fakeram_256x64"
