@@ -97,3 +97,19 @@ reason = "registers are 32-bit words at word addresses, so byte address bits 1 a
 what = "unread_input"
 names = ["axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
 reason = "no register has a writable bit above bit 25 (the top of the PICTURE height field)"
+
+# Faults of the design's own hazards
+# At two pairs no read is in flight when the stall rises, so no top-level run can see a stall that does
+# not repeat the read before it. The memory-side unit benches raise the stall at random and catch it.
+[[fault]]
+patch = "tests/faults/stall_repeat_lost_only.patch"
+command = "make unit"
+says = "FAIL: gather_hold20"
+
+[[fault]]
+patch = "tests/faults/result_push_at_take.patch"
+fails = "bench:run/test=reject"
+
+[[fault]]
+patch = "tests/faults/settings_step_live.patch"
+fails = "bench:run/test=registers"

@@ -578,6 +578,14 @@ module ashtarak_gme_tb;
                      right, unscaled, identity));
   endfunction
 
+  // A result offered in the cycle after a take shows that the sweep reached the spacing of the results
+  function automatic void check_sweep();
+    sink.sweep_span = 0;
+    $display("COVER ready sweep: %0d results offered in the cycle after a take, the first after a wait of %0d cycles",
+             sink.sweep_follows, sink.sweep_first_follow);
+    if (sink.sweep_follows == 0) fail("the ready sweep never had a result offered in the cycle after a take");
+  endfunction
+
   // Cases against the reference model, one after another, with a check of what they must hold
   task automatic test_plain(string name);
     string cases [$];
@@ -595,8 +603,13 @@ module ashtarak_gme_tb;
       program_case();
       sink.record = cases[c] == "translation";
       sink.taken.delete();
+
+      // Rejected results follow each other closely, so sweep the port's wait over them until a take meets
+      // the next result's entry into the queue
+      sink.sweep_span = cases[c] == "divisors" ? 48 : 0;
       run_case(cases[c], 400000);
       if (cases[c] == "translation") check_translation();
+      if (cases[c] == "divisors") check_sweep();
       sink.record = 0;
       foreach (case_results[i]) begin
         if (case_results[i][REJECTED_BIT]) rejected++;

@@ -19,6 +19,15 @@ module gme_result_monitor (
   bit hold_low = 0;
   int unsigned random_state = 32'h3456_789A;
 
+  // With a sweep span, each result waits one cycle longer than the one before it, from 0 to span - 1 cycles,
+  // so that some take falls in the cycle in which the next result enters the queue
+  int sweep_span = 0;
+  int sweep_delay = 0;
+  int taken_delay = 0;
+  int offered = 0;
+  int sweep_follows = 0;
+  int sweep_first_follow = -1;
+
   logic [255:0] expected [$];
   logic [255:0] taken [$];
   bit record = 0;
@@ -66,7 +75,14 @@ module gme_result_monitor (
       res_ready <= 1'b0;
       long_low_left = 0;
       wait_run = 0;
+      offered = 0;
     end else begin
+      // note a result offered right after a take during the sweep
+      if (sweep_span > 0 && res_valid && last_take == cycle - 1 && taken_delay > 0) begin
+        sweep_follows++;
+        if (sweep_first_follow < 0 || taken_delay < sweep_first_follow) sweep_first_follow = taken_delay;
+      end
+
       if (res_valid && res_ready) begin
         if (last_take == cycle - 1) back_to_back++;
         if (first_take < 0) first_take = cycle;
@@ -87,6 +103,15 @@ module gme_result_monitor (
           end
           void'(expected.pop_front());
         end
+      end
+
+      // count the cycles that the offered result has waited, and step the sweep at each take
+      if (res_valid && res_ready) begin
+        offered = 0;
+        taken_delay = sweep_delay;
+        if (sweep_span > 0) sweep_delay = (sweep_delay + 1) % sweep_span;
+      end else if (res_valid) begin
+        offered++;
       end
 
       if (res_valid && !res_ready) begin
@@ -113,6 +138,8 @@ module gme_result_monitor (
       end else if (long_low_left > 0) begin
         long_low_left--;
         res_ready <= 1'b0;
+      end else if (sweep_span > 0) begin
+        res_ready <= offered >= sweep_delay;
       end else begin
         res_ready <= chance(ready_percent);
       end

@@ -29,7 +29,7 @@ build() {
 run() {
   local name=$1
   shift
-  if "$@" +verilator+rand+reset+2 > "$WORK/$name.log" 2>&1 && grep -q "^PASS" "$WORK/$name.log"; then
+  if "$@" +verilator+rand+reset+2 > "$WORK/$name.log" 2>&1 && grep -q "^PASS\|^BENCH PASS" "$WORK/$name.log"; then
     echo "pass: $name ($(grep -m1 'cycles,' "$WORK/$name.log"))"
   else
     echo "FAIL: $name, see $WORK/$name.log"
@@ -48,6 +48,17 @@ build error_tb \
   "$ROOT/rtl/gme_csa_tree.sv" "$ROOT/rtl/gme_log_adder.sv" "$ROOT/rtl/gme_error.sv" \
   "$ROOT/tb/unit/error_tb.sv"
 
+# The memory side benches raise the stall at random, and the fill bench's dense reads lose reads to forced
+# writes. At two pairs the top-level bench never has a read in flight when the stall rises, so only these
+# show a read that the stall does not repeat.
+MEMORY_FILES=(
+  "$ROOT/rtl/gme_pkg.sv" "$ROOT/tb/models/ICGx1_ASAP7_75t_L.sv" "$ROOT/tb/models/fakeram_256x64.sv"
+  "$ROOT/rtl/gme_clock_gate.sv" "$ROOT/rtl/gme_sram_256x64.sv" "$ROOT/rtl/gme_stall.sv"
+  "$ROOT/rtl/gme_bank_port.sv" "$ROOT/rtl/gme_fill.sv" "$ROOT/rtl/gme_gather.sv"
+)
+build gather_tb "${MEMORY_FILES[@]}" "$ROOT/tb/unit/gather_tb.sv"
+build fill_tb "${MEMORY_FILES[@]}" "$ROOT/tb/unit/fill_tb.sv"
+
 # run every case with and without hold
 for name in "${CASES[@]}"; do
   for hold in "${HOLDS[@]}"; do
@@ -58,6 +69,13 @@ done
 for hold in "${HOLDS[@]}"; do
   run "error_hold$hold" "$WORK/error_tb/Verror_tb" "+hold=$hold" "+seed=$((hold + 5))"
 done
+
+# run the memory side with random holds, dense reads and lost reads
+run gather_hold0 "$WORK/gather_tb/Vgather_tb" +holds=0 +seed=3
+run gather_hold20 "$WORK/gather_tb/Vgather_tb" +holds=20 +seed=3
+run gather_hold20_dense "$WORK/gather_tb/Vgather_tb" +holds=20 +dense +seed=4
+run fill_dense "$WORK/fill_tb/Vfill_tb" +dense +seed=3
+run fill_hold20_dense "$WORK/fill_tb/Vfill_tb" +holds=20 +dense +seed=5
 
 # check that a wrong expected pixel fails
 # The copy adds one to the first expected prediction of block 0 (word 302, on line 304).
