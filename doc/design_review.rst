@@ -5,7 +5,8 @@ Ashtarak-GME design review
 The plan was reviewed before any design work by working concrete cases through
 it, and its faults were fixed in the plan. The table keeps each fault with its
 failing case, its severity, the fix, and the testbench run or layout run that
-covers it. Rows DR-16 to DR-18 come from a second review of the plan.
+covers it. Rows DR-16 to DR-18 come from a second review of the plan, and
+DR-19 from the first sign-off of the layout.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +162,17 @@ covers it. Rows DR-16 to DR-18 come from a second review of the plan.
      - The settings are captured with each queue entry at the handshake and
        travel with the candidate through its identity pass.
      - registers (settings written during a candidate, an AXI reset, and writes at the handshake edge), passed
+   * - DR-19
+     - The layout of the first sign-off held pins, straps, rails and wires up
+       to 2.11 um inside the declared notch, because the die was a rectangle
+       and the routing obstructions over the notch started one core margin
+       inside its edges. Sign-off judged the bounding box, the floorplan
+       check allowed that band, and the abstract shrank the notch to hide it.
+     - serious
+     - The die and the core are L-shaped polygons, with the core margin kept
+       along the notch edges, and every layer is blocked over the whole
+       notch. The floorplan check counts every shape in the declared notch,
+       the views are made only from a layout that passes it, and the
+       abstract frees exactly the declared notch.
+     - floorplan check on run f2 (3,827 shapes, fails) and on run r2 (none,
+       passes), records c1 and n2

@@ -13,21 +13,20 @@ registers and transfer rules are given in the interface specification
 (Ashtarak-GME interface), and the design behind them in the Ashtarak-GME
 specification.
 
-Measured figures in these notes come from the final layout of commit 624cae7
-(the RTL frozen at commit 72d5b59) and from the whole sign-off run on that
-layout.
+Measured figures in these notes come from release 1.0 (see Sign-off status),
+whose layout is that of sign-off run r2.
 
 Hand-off views
 ==============
 
-``make views gds`` builds the block from synthesis to GDS and writes every
-view into ``build/ashtarak_gme/views/``. ``BUILD=FOLDER`` on the make command
-line moves the build folder. Each stage reruns only when the content of its
-inputs changes.
+The block is handed off as the views below, all built from the signed-off
+routed layout. ``make views`` writes them into ``build/ashtarak_gme/views/``
+(``BUILD=FOLDER`` moves the build folder), and each view is rebuilt only when
+the content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 26 56
+   :widths: 18 28 54
 
    * - View
      - File
@@ -39,8 +38,8 @@ inputs changes.
        with the SRAM layout at the chip.
    * - Abstract
      - ``ashtarak_gme.lef``
-     - Signal pins, the VDD and VSS pins on M9, and obstructions in the
-       shape of the L (see Outline and notch).
+     - Signal pins, the clock pins core_clk and axi_clk marked as clocks,
+       the VDD and VSS pins on M9, and obstructions in the shape of the L.
    * - Slow timing view
      - ``ashtarak_gme_SS.lib``
      - SS corner, 0.63 V, 100 C.
@@ -49,22 +48,45 @@ inputs changes.
      - FF corner, 0.77 V, 0 C.
    * - Netlist
      - ``ashtarak_gme.v``
-     - The routed netlist. It has no supply ports and no tap, end cap or fill
-       cells.
+     - The routed netlist, without supply ports, tap or fill cells.
    * - Parasitics
      - ``ashtarak_gme.spef``
      - Extracted from the routed layout. The kit has one set of RC rules, so
        this file serves both corners.
-   * - Constraints
-     - ``ashtarak_gme.sdc``
-     - The functional mode's constraints as the layout flow wrote them after
-       routing.
+   * - Functional constraints
+     - ``ashtarak_gme_func.sdc``
+     - The functional mode, core_clk at 1.0 GHz and axi_clk divided by 2.
+   * - Scan shift constraints
+     - ``ashtarak_gme_shift.sdc``
+     - The scan shift mode, both clocks at 100 MHz in phase.
 
-The constraints name one register clock pin inside the block for each clock
-as the reference of its port delays. They therefore serve timing the block
-itself, for example flat timing of the chip with the block's netlist and
-parasitics, and they are not constraints for the chip. The scan shift mode has no timing view, and its
-constraints are ``constraints/shift.sdc`` in the repository.
+The first line of the abstract and of each timing view names the make target
+that wrote it. The abstract and the two timing views are also kept in the
+repository under ``views/``. ``make release-views`` copies the built ones
+there, and the sign-off's rebuilt check fails when a kept view differs from
+the one just built (Liberty figures may differ by 1% or 0.5 ps). The layout,
+netlist, parasitics and constraints are not kept.
+
+``make views`` first runs the floorplan check on the final layout and makes
+no view from a layout that fails it, because the abstract frees the declared
+notch whatever the layout holds, and a wire or strap in the notch would
+otherwise be hidden from the chip. The abstract writer also stops on any pin
+shape in the notch and on a die that differs from the declared outline.
+
+Each timing view is written in a session that has its own corner alone. With
+both corners loaded, the fast view would take the slow corner's figures,
+which hides hold misses at the chip. The views are made from the functional
+constraints without the input drivers, so that no arc counts the clock pin's
+driver.
+
+Each mode's constraints file stands alone. The files that the block's own
+constraints source (the clocks, uncertainty, derates, drivers, loads and the
+reset bounds) are copied in place. The port budgets count from the mean clock
+arrival at the block's registers, so in the handed-off files each budget names
+the register nearest that mean at both corners as its reference pin. These
+files serve timing the block itself, alone or under its instance path in flat
+timing of the chip, with the netlist and the parasitics. They are not
+constraints for the chip.
 
 Outline and notch
 =================
@@ -84,31 +106,32 @@ corner of the bounding box.
    * - Notch
      - 75.60 x 51.84 um at the top right, 39.8% of the width and 35.3% of
        the height
-   * - L polygon
+   * - L polygon (the die)
      - (0, 0), (190.08, 0), (190.08, 95.04), (114.48, 95.04),
        (114.48, 146.88), (0, 146.88)
    * - L area
      - 23,999.85 um\ :sup:`2`
 
-LEF has no L-shaped macro, so the abstract's SIZE is the bounding box and its
-obstructions form the L. Every layer that the block uses (M1 to M9, Pad and
-the threshold-voltage implant layers) is blocked by two rectangles, the lower
-arm from (0, 0) to (190.08, 95.04) and the left arm from (0, 95.04) to
-(114.48, 146.88). The notch is then free on every layer, and every pin lies
-inside the L. The abstract frees only what the layout leaves empty. Where a
-wire, strap, pin or cell of the block reaches into the notch, ``make views``
-moves the nearer notch edge past it and prints the size that it left free, so
-the abstract never hides metal from the chip. The present layout does reach
-into the notch, and Sign-off status gives the size that is free.
+The block's die is the L itself, and its core keeps a 2.16 um margin from
+every edge of the L, the notch edges included. No cell, row, rail, strap,
+pin, wire or via of the block lies in the notch, and the floorplan check
+counts every shape there on the final layout. LEF has no L-shaped macro, so
+the abstract's SIZE is the bounding box and its obstructions form the L. Every
+layer that the block uses (M1 to M9, Pad, the via layers and the
+threshold-voltage implant layers) is blocked by two rectangles, the lower arm
+from (0, 0) to (190.08, 95.04) and the left arm from (0, 95.04) to
+(114.48, 146.88). These come from the declared outline, not from the layout,
+so the whole notch is free on every layer. The block's own metal stops at
+least 2.16 um short of the notch for cells, rails and straps. Signal wires of
+the block run in the margin along the notch's bottom edge, up to its edge.
 
 To place the SRAM stack in the notch:
 
 #. Place ``ashtarak_gme`` and the stack's SRAMs as fixed macros at explicit
    locations, not with the macro placer, because the block's SIZE covers the
    notch.
-#. Keep each SRAM of the stack inside the free part of the notch with its
-   usual halo from the L edges. The block's cells and rails run up to those
-   edges with no margin of their own.
+#. Keep each SRAM of the stack inside the notch with the spacing that your
+   macros need from a routed edge. The block's wires reach the notch edges.
 #. Give the block no halo toward the notch, or exempt the stack from it, so
    that the stack may lie inside the block's bounding box.
 #. Route and lay the chip's grid over the notch as over any other free area.
@@ -140,12 +163,12 @@ ports and their functions (Ashtarak-GME interface, section Ports).
      - scan, fill request and fill data, axi_rst_n, axi_clk, core_clk,
        core_rst_n, AXI4-Lite
      - 299
-     - y = 5.04 to 139.73 um
+     - y = 5.05 to 139.74 um
    * - Bottom
      - M5
      - candidate, result
      - 456
-     - x = 12.82 to 118.80 um
+     - x = 11.58 to 126.68 um
 
 .. list-table::
    :header-rows: 1
@@ -162,8 +185,8 @@ ports and their functions (Ashtarak-GME interface, section Ports).
    * - core_rst_n
      - y = 75.36 um
 
-The abstract marks core_clk and axi_clk as signal pins, so the chip's clock
-tree builder must take them from your constraints.
+The abstract marks core_clk and axi_clk as clock pins (USE CLOCK), and VDD
+and VSS as supply pins on M9.
 
 Power
 =====
@@ -187,7 +210,8 @@ the SRAMs through an M8 and M9 mesh and straps on M7 to M5.
      - 9
      - 1.6 um
      - x = 7.96 um
-     - 21.6 um, running from y = 2.15 um to the top of each arm
+     - 21.6 um, running from y = 2.15 um to the top of each arm, short of
+       the notch
    * - VSS
      - M9
      - 9
@@ -208,10 +232,13 @@ fewer straps raises the block's own drop above the measured figure.
 
    * - Figure (TT, sustained workload)
      - Measured
-   * - Static IR drop, worst rail
-     - 1.55% (10.8 mV), limit 2%
+   * - Static IR drop, VDD
+     - 1.57% (11.0 mV), limit 2%, worst under the notch
+   * - Static IR drop, VSS
+     - 1.63% (11.4 mV), limit 2%, worst in a reference bank channel
    * - Power
-     - 62.5 mW, of which 35.1 mW in the SRAMs
+     - 62.35 mW, of which 35.13 mW in the SRAMs and 5.57 mW in the clock
+       network
 
 The SRAM power and therefore the IR drop are estimates, because the SRAM has
 only a typical view.
@@ -233,7 +260,7 @@ to the skew of every crossing path. Data crosses in both directions, so a
 difference of either sign costs hold on the paths into the later clock and
 setup on the paths into the earlier one. The block's constraints carry 20 ps
 of extra uncertainty between the two clocks in both directions. The tightest crossing
-is hold at FF, which leaves 18.5 ps with those 20 ps counted.
+is hold at FF, which leaves 18.0 ps with those 20 ps counted.
 
 Balance the two pins to each other, not the registers behind them. The
 difference between the block's own trees is already timed inside the block.
@@ -250,20 +277,20 @@ sinks.
      - FF
      - Note
    * - core_clk
-     - 228.4 ps
-     - 135.2 ps
-     - 14,209 registers, skew 32.0 ps (SS) and 15.8 ps (FF)
+     - 227.3 ps
+     - 134.7 ps
+     - 14,209 registers, skew 28.2 ps (SS) and 16.7 ps (FF)
    * - axi_clk
-     - 246.7 ps
-     - 139.3 ps
-     - 118 registers, skew 5.3 ps (SS) and 5.1 ps (FF)
+     - 254.5 ps
+     - 142.0 ps
+     - 118 registers, skew 5.5 ps (SS) and 4.5 ps (FF)
    * - axi_clk less core_clk
-     - 18.3 ps
-     - 4.1 ps
+     - 27.3 ps
+     - 7.3 ps
      - inside the block, already timed
    * - SRAM clock pins
-     - 239.2 to 247.7 ps
-     - 138.4 to 145.5 ps
+     - 231.3 to 244.8 ps
+     - 134.4 to 143.8 ps
      - on the core_clk register tree
 
 .. list-table::
@@ -276,20 +303,20 @@ sinks.
      - FF
    * - core_clk to axi_clk
      - setup
-     - 400.8 ps
-     - 667.6 ps
+     - 348.7 ps
+     - 663.4 ps
    * - core_clk to axi_clk
      - hold
-     - 64.8 ps
-     - 18.5 ps
+     - 57.9 ps
+     - 18.0 ps
    * - axi_clk to core_clk
      - setup
-     - 247.7 ps
-     - 395.9 ps
+     - 235.9 ps
+     - 395.1 ps
    * - axi_clk to core_clk
      - hold
-     - 83.7 ps
-     - 23.9 ps
+     - 94.9 ps
+     - 25.0 ps
 
 Resets
 ======
@@ -334,12 +361,12 @@ master.
    * - Load on every output
      - 5 fF
    * - Largest input transition in the views
-     - 293 to 320 ps, by pin
+     - 273 to 320 ps, by pin
    * - Largest output load in the views
      - 92.16 fF
    * - Input pin capacitance
-     - under 1 fF on most pins, 2.5 fF on core_clk, 9.6 fF on scan_en, and
-       2 to 16 fF on 25 bits of fill_data
+     - under 1 fF on 531 of the 755 signal pins, 2.6 fF on core_clk,
+       9.8 fF on scan_en, and 2 to 17.8 fF on 69 bits of fill_data
 
 The timing views hold no input driver, so your own drivers count at the
 chip. Size the DMA's drivers for the fill_data bits of the highest
@@ -382,29 +409,201 @@ shift simulation of the final netlist passed on all sixteen chains.
 Timing views
 ============
 
-Each timing view is written in a layout session that has its own corner alone.
-With both corners loaded, the fast view would take the slow corner's clock to
-output, which hides hold misses at the chip. The views are made from the
-functional mode's constraints without the input driving cells, because the
-timing model would otherwise count the clock pin's driving cell into every
-arc.
+``make check_views`` times the views as the chip reads them and compares
+them with the block, at each corner in sessions of its own. The block side
+reads the routed database and its parasitics with the functional constraints
+and takes the worst setup and hold slack of each port group, the reference
+register's clock arrival and each clock's least period. The view side reads
+the kit's LEF and Liberty, the abstract and the timing view of that corner,
+and a wrapper that brings every signal pin of the block out to a port, with
+the clocks, uncertainty, derates and reset bounds of the functional
+constraints and the port budgets, driver (BUFx4_ASAP7_75t_L) and load (5 fF)
+of the specification. The registers outside the block sit on a virtual copy
+of each clock, late by the block's reference arrival. Each group must agree
+within 3 ps, and the untimed ports must be the same on both sides.
+
+The block side reads its slack without pessimism removal, because the chip's
+registers share no part of the block's clock tree. The block's own output
+slack in its sign-off is larger by that credit, up to 33.4 ps (AXI outputs at
+SS), which the chip does not get.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 12 12 12 12 12 12
 
-   * - Measured in the view sessions
-     - SS
-     - FF
-   * - Setup slack
-     - +69.7 ps
-     - +283.6 ps
-   * - Hold slack
-     - +24.8 ps
-     - +8.1 ps
-   * - Minimum core_clk period in the view
-     - 930.3 ps
-     - 543.5 ps
+   * - Group and check (ps)
+     - SS view
+     - SS block
+     - SS gap
+     - FF view
+     - FF block
+     - FF gap
+   * - fill inputs, setup
+     - 120.09
+     - 120.25
+     - -0.16
+     - 298.63
+     - 298.80
+     - -0.17
+   * - fill inputs, hold
+     - 23.97
+     - 21.84
+     - 2.14
+     - 10.46
+     - 8.49
+     - 1.97
+   * - fill outputs, setup
+     - 142.68
+     - 143.03
+     - -0.36
+     - 335.80
+     - 336.22
+     - -0.42
+   * - fill outputs, hold
+     - 74.36
+     - 74.26
+     - 0.11
+     - 30.44
+     - 30.45
+     - -0.01
+   * - cand inputs, setup
+     - 185.18
+     - 185.49
+     - -0.31
+     - 369.73
+     - 369.93
+     - -0.20
+   * - cand inputs, hold
+     - 68.72
+     - 68.90
+     - -0.18
+     - 23.38
+     - 23.49
+     - -0.11
+   * - cand outputs, setup
+     - 184.17
+     - 184.58
+     - -0.41
+     - 365.58
+     - 365.87
+     - -0.29
+   * - cand outputs, hold
+     - 121.03
+     - 121.03
+     - -0.01
+     - 53.50
+     - 53.57
+     - -0.08
+   * - res inputs, setup
+     - 164.23
+     - 164.86
+     - -0.63
+     - 351.20
+     - 351.57
+     - -0.38
+   * - res inputs, hold
+     - 59.90
+     - 59.43
+     - 0.48
+     - 26.24
+     - 25.88
+     - 0.37
+   * - res outputs, setup
+     - 248.73
+     - 249.19
+     - -0.46
+     - 415.57
+     - 415.76
+     - -0.19
+   * - res outputs, hold
+     - 65.33
+     - 65.22
+     - 0.11
+     - 24.87
+     - 24.89
+     - -0.02
+   * - axi inputs, setup
+     - 511.18
+     - 511.35
+     - -0.17
+     - 784.43
+     - 784.53
+     - -0.11
+   * - axi inputs, hold
+     - 40.03
+     - 40.02
+     - 0.01
+     - 10.65
+     - 10.63
+     - 0.01
+   * - axi outputs, setup
+     - 663.82
+     - 664.48
+     - -0.66
+     - 873.84
+     - 874.18
+     - -0.35
+   * - axi outputs, hold
+     - 72.29
+     - 72.26
+     - 0.03
+     - 31.27
+     - 31.38
+     - -0.11
+   * - scan inputs, setup
+     - 174.38
+     - 174.50
+     - -0.13
+     - 322.93
+     - 323.01
+     - -0.08
+   * - scan inputs, hold
+     - 44.67
+     - 44.68
+     - 0.00
+     - 17.39
+     - 17.38
+     - 0.01
+   * - scan outputs, setup
+     - 145.04
+     - 145.68
+     - -0.64
+     - 298.94
+     - 299.20
+     - -0.26
+   * - scan outputs, hold
+     - 113.91
+     - 113.89
+     - 0.03
+     - 47.71
+     - 47.60
+     - 0.11
+   * - core_clk least period
+     - 896.77
+     - 896.77
+     - 0.00
+     - 525.29
+     - 525.29
+     - 0.00
+
+The hold of the fill inputs reads about 2 ps more slack in the views than in
+the block at both corners, so keep 2 ps of extra hold margin on the fill_data
+and fill_valid paths at the chip. Every other group agrees within 0.7 ps. The
+resets' paths to their synchronizers and to the handshake outputs agree
+within 0.4 ps. Fifteen ports are untimed on both sides: the address bits 1
+and 0, axi_wdata[31:26], axi_bresp, axi_rresp and scan_en, which is held low
+in the functional mode. The views hold no least-period check for axi_clk.
+
+``make faulty_views`` writes two faulty views into
+``build/ashtarak_gme/faulty_views/``, and the check must fail on each with
+``make check_views CHECKED_VIEWS=build/ashtarak_gme/faulty_views/drivers``
+(or ``corners``). The first is a slow view with the clock pins' drivers
+counted into its arcs (4.65 ps on core_clk, 1.45 ps on axi_clk), which fails
+14 groups by 4.0 to 5.5 ps. The layout tool's writer leaves the drivers out
+even when the constraints set them, so that fault is put into the view by
+shifting every clock arc by the driver's delay. The second is a fast view
+written with both corners loaded, which took the slow corner's least period
+(896.77 ps for 525.29 ps) and fails on it.
 
 Paths through the SRAMs rest on the SRAM's typical-only view with a 10%
 derate, so their timing is an estimate. For flat timing of the chip, read the
@@ -414,25 +613,15 @@ instance path.
 Sign-off status
 ===============
 
-The whole sign-off run on the final layout of commit 624cae7 ended with
-SIGNOFF PASS, and the project's own checks on that layout pass (clock trees,
-crossings with 20 ps of pin skew, stall paths, floorplan, SLVT share, scan
-shift and the reset check). Its figures are kept in ``runs/``. The block is
-nevertheless not ready for integration as delivered, because the notch is not
-free.
+``make signoff`` from a clean checkout of commit 81a1806 ended with SIGNOFF
+PASS (run r2), the committed views equal to the built ones, and every project
+check of the final layout passed: the floorplan check with no shape in the
+notch, the view check, clock trees and clock gating, crossings with 20 ps of
+pin skew, stall paths, SLVT share, scan shift and the reset check. The release
+sign-off of the same layout, which allows nothing open, is recorded in
+``runs/`` (run v1), and the README names the release commit.
 
-The layout reaches up to 2.11 um into the notch from its left edge and up to
-2.05 um from its bottom edge. The floorplan blocks routing over the notch only
-from 2.16 um inside its edges, so signal wires on M2 to M7 and supply straps
-on M5 to M9 use that band. Four VDD and four VSS straps on M9 end 1.16 um
-inside the notch, one VSS strap on M9 lies 0.48 um inside its left edge for
-nearly its whole height, and the M1 and M2 rails along its bottom edge reach
-9 nm into it. The sign-off run judges the block against its rectangular
-bounding box, and the floorplan check allows that band, so neither reports it.
-The abstract therefore frees 73.49 x 49.80 um of the 75.60 x 51.84 um notch.
-The floorplan must be corrected before the stack can use the whole notch.
-
-The following is not covered by the sign-off either:
+The following is not covered by the sign-off:
 
 * The SRAM has only a typical view and no layout in the kit. Timing through
   the SRAMs, the power and the IR drop are estimates, and the GDS holds empty
@@ -444,3 +633,7 @@ The following is not covered by the sign-off either:
   compared. The scan shift simulation covers the chains.
 * The 20 ps rule between the clock pins, the chip's share of the IR drop and
   flat timing with the rest of the chip can only be checked at the chip.
+* The timing views read about 2 ps more hold slack on the fill inputs than
+  the block itself (see Timing views).
+* The first buffer of 69 fill_data bits sits far from its pin, so those pins
+  carry 2 to 17.8 fF, which the chip's drivers see.

@@ -72,6 +72,24 @@ is the design area (cells and macros) in square micrometres.
      - 1 edge
      - not routed
      - not measured
+   * - n2
+     - 41d5e7e, changed copies
+     - eight tries at global route, two routed
+     - +103.2 (try 8, end of flow)
+     - 0
+     - +17.5 / +5.5 (try 8, end of flow)
+     - 3, 1, 0, 2, 2, 1, 1, 0 edges
+     - 0 (tries 3 and 8)
+     - 14,010 (try 8)
+   * - r2
+     - 81a1806
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +109.0 (extracted)
+     - 0
+     - +20.2 / +7.3 (extracted)
+     - 0
+     - 0
+     - 14,010
 
 Records:
 
@@ -81,3 +99,6 @@ Records:
 * `f2: sign-off of the frozen RTL <f2_signoff_pass.rst>`_
 * `r1: make signoff from a clean checkout <r1_release_signoff.rst>`_
 * `n1: freeing the notch (not taken) <n1_notch_free.rst>`_
+* `c1: a floorplan check that sees the notch <c1_notch_check.rst>`_
+* `n2: the L as die and core <n2_notch_closure.rst>`_
+* `r2: sign-off of the L from a clean checkout <r2_signoff_l.rst>`_

@@ -2,16 +2,16 @@ name,figure,value
 ashtarak_gme,bench_block_cycles,32.05
 ashtarak_gme,bench_workload_end_ns,523213
 ashtarak_gme,bench_workload_start_ns,92
-ashtarak_gme,cell_area_um2,9838.92
+ashtarak_gme,cell_area_um2,9796.19
 ashtarak_gme,core_area_um2,26481.9
 ashtarak_gme,die_area_um2,27919
 ashtarak_gme,excepted_endpoints,62
 ashtarak_gme,exceptions,6
-ashtarak_gme,hold_slack_ns,0.008088
+ashtarak_gme,hold_slack_ns,0.007328
 ashtarak_gme,max_delays_ns,13.5
 ashtarak_gme,period_ns,1
-ashtarak_gme,power_mw,62.5348
-ashtarak_gme,setup_slack_ns,0.074669
+ashtarak_gme,power_mw,62.3515
+ashtarak_gme,setup_slack_ns,0.108986
 ashtarak_gme,synth_cells,49341
 ashtarak_gme,timed_endpoints,58570
-ashtarak_gme,wire_length_um,752394
+ashtarak_gme,wire_length_um,746795
