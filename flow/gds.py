@@ -24,12 +24,38 @@ technology.load(args.tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = args.lef
 options.lefdef_config.read_lef_with_def = False
+
+# Leave out placement blockages
+# They mark the notch and the pin channels for the placer and are no layer
+# of the chip, and the notch must be empty on every layer of the GDS.
+options.lefdef_config.produce_placement_blockages = False
 layout = db.Layout()
 layout.read(args.def_file, options)
 top = layout.cell(args.top)
 if top is None:
     sys.exit(f"gds: no cell {args.top} in {args.def_file}")
 print(f"gds: read {args.def_file}")
+
+# Draw the die as the DEF gives it
+# The reader draws the die area as its bounding box, which would cover the
+# notch of an L, so the boundary is drawn again from the DEF's polygon.
+with open(args.def_file) as def_text:
+    statements = def_text.read().split(";")
+units = [s.split() for s in statements if s.split()[:3] == ["UNITS", "DISTANCE", "MICRONS"]]
+outline = [s for s in statements if s.split()[:1] == ["DIEAREA"]]
+if len(units) != 1 or len(outline) != 1:
+    sys.exit(f"gds: {args.def_file} gives no single UNITS and DIEAREA")
+scale = 1.0 / float(units[0][3]) / layout.dbu
+corners = [int(value) for value in outline[0].replace("(", " ").replace(")", " ").split()[1:]]
+points = [db.Point(round(x * scale), round(y * scale)) for x, y in zip(corners[0::2], corners[1::2])]
+if len(points) == 2:
+    points = [points[0], db.Point(points[1].x, points[0].y), points[1], db.Point(points[0].x, points[1].y)]
+die_layer = layout.find_layer(235, 0)
+if die_layer is None or top.shapes(die_layer).size() != 1:
+    sys.exit("gds: the reader drew no single die area shape on 235/0")
+top.shapes(die_layer).clear()
+top.shapes(die_layer).insert(db.Polygon(points))
+print(f"gds: die area drawn as a polygon of {len(points)} corners")
 
 # Find the cells that have layouts
 drawn = set()
