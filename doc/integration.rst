@@ -33,9 +33,10 @@ the content of its inputs changes.
      - Contents
    * - Layout
      - ``ashtarak_gme.gds``
-     - The routed layout merged with the kit's cell layouts. The six SRAM
-       instances are empty cells named ``fakeram_256x64``, which you fill
-       with the SRAM layout at the chip.
+     - The routed layout merged with the kit's cell layouts, with the die
+       area (layer 235/0) drawn as the L and no shape in the notch. The six
+       SRAM instances are empty cells named ``fakeram_256x64``, which you
+       fill with the SRAM layout at the chip.
    * - Abstract
      - ``ashtarak_gme.lef``
      - Signal pins, the clock pins core_clk and axi_clk marked as clocks,

@@ -15,11 +15,23 @@ the die by its bounding box (``die_area_um2`` 27,919 um\ :sup:`2`, at the
 goal), and the floorplan check holds the die polygon to the declared outline.
 
 The source pair stays at the elbow as a facing pair, with its top on the
-core's edge under the notch. The wires from its pin channel to the gather and
-the left arm cross the top of S0 in the die margin along the notch's bottom
-edge (y 92.88 to 95.04 um), where 126 signal nets run on the final layout, 45
-of them the source banks' own. In f2 the same wires used a band of the same
-height inside the notch.
+core's edge under the notch. Its words go one way: a read of either bank
+lands in the gather's 64-bit source register, which broadcasts it to both
+filter pairs, and each pair hands its source pixel on to the error unit
+beside its prediction. Writes come from the fill unit at the left edge. The
+placer therefore puts the banks' port registers (about 200 cells a bank) to
+the left of S0, between the gather and the elbow, and each of a bank's
+138 data, address and control pins in the channel between S0 and S1 is
+wired to them. The
+channel is closed at the top by the notch and open at the bottom toward
+pair 1. The banks block M2 to M4, so a wire from the channel to the left
+either runs down the channel and back under S0, or crosses the top of S0 on
+M2 or M4 in the die margin along the notch's bottom edge (y 92.88 to
+95.04 um). On the final layout 126 signal nets use that margin, 45 of them
+the source banks' own. In f2 the same wires used a band of the same height
+inside the notch, and in n1, with that band closed and no margin, they
+overflowed at the top of S0. With the margin back outside the notch, no try
+below overflowed at the elbow.
 
 Global route
 ------------

@@ -90,6 +90,16 @@ is the design area (cells and macros) in square micrometres.
      - 0
      - 0
      - 14,010
+   * - v1
+     - b0bc1bd
+     - make signoff and the release sign-off from a clean checkout, SIGNOFF
+       PASS in both
+     - +109.0 (extracted)
+     - 0
+     - +20.2 / +7.3 (extracted)
+     - 0
+     - 0
+     - 14,010
 
 Records:
 
@@ -102,3 +112,4 @@ Records:
 * `c1: a floorplan check that sees the notch <c1_notch_check.rst>`_
 * `n2: the L as die and core <n2_notch_closure.rst>`_
 * `r2: sign-off of the L from a clean checkout <r2_signoff_l.rst>`_
+* `v1: release 1.0 <v1_release.rst>`_
