@@ -24,7 +24,6 @@ module gme_result_monitor (
   int sweep_span = 0;
   int sweep_delay = 0;
   int taken_delay = 0;
-  int offered = 0;
   int sweep_follows = 0;
   int sweep_first_follow = -1;
 
@@ -75,7 +74,6 @@ module gme_result_monitor (
       res_ready <= 1'b0;
       long_low_left = 0;
       wait_run = 0;
-      offered = 0;
     end else begin
       // note a result offered right after a take during the sweep
       if (sweep_span > 0 && res_valid && last_take == cycle - 1 && taken_delay > 0) begin
@@ -105,13 +103,10 @@ module gme_result_monitor (
         end
       end
 
-      // count the cycles that the offered result has waited, and step the sweep at each take
+      // step the sweep at each take
       if (res_valid && res_ready) begin
-        offered = 0;
         taken_delay = sweep_delay;
         if (sweep_span > 0) sweep_delay = (sweep_delay + 1) % sweep_span;
-      end else if (res_valid) begin
-        offered++;
       end
 
       if (res_valid && !res_ready) begin
@@ -139,7 +134,7 @@ module gme_result_monitor (
         long_low_left--;
         res_ready <= 1'b0;
       end else if (sweep_span > 0) begin
-        res_ready <= offered >= sweep_delay;
+        res_ready <= wait_run >= sweep_delay;
       end else begin
         res_ready <= chance(ready_percent);
       end
