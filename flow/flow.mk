@@ -84,8 +84,9 @@ endef
 check_floorplan: $(BLOCK_DIR)/place/place.odb
 	$(call check_floorplan,$<,$(BLOCK_DIR)/place/check_floorplan.log)
 
-check_floorplan_final: $(BLOCK_DIR)/final/final.odb
-	$(call check_floorplan,$<,$(BLOCK_DIR)/final/check_floorplan.log)
+# The final check is the one that the views depend on, so it runs once.
+check_floorplan_final: $(BLOCK_DIR)/final/floorplan.passed
+	grep -h "^PASS\|^FAIL\|^NOTE" $(BLOCK_DIR)/final/check_floorplan.log
 
 # Slack of the paths between core_clk and axi_clk, with the clock pin skew
 .PHONY: crossing_slack
