@@ -10,6 +10,20 @@ layout is that of run r2 in every figure, and the record of figures matched.
 The one change since r2 is the GDS, whose die area is now drawn as the L and
 which no longer carries the placement blockages.
 
+A first attempt from commit 5e0ecc7 was stopped during routing, before any
+sign-off check, because reading the GDS of r2's layout layer by layer showed
+two faults that no check had reported. The die area on layer 235/0 was the
+bounding box, over the notch, and the placement blockages of the notch and
+of the three pin channels stood on a layer of their own (31/0), one of them
+covering the whole notch. Commit b0bc1bd fixed both in the GDS merge, and a
+GDS made from r2's DEF then had no shape in the notch on any layer.
+
+Two later commits change no layout and no figure: the result port's sweep in
+the testbench uses the monitor's existing wait count (all ten runs pass with
+the same cycle counts, and the planted result_push_at_take fault still fails
+the reject run), and the final floorplan check runs once per sign-off
+instead of twice.
+
 Verdicts::
 
    make signoff
