@@ -7,6 +7,7 @@ SIGNOFF_CONFIG := signoff/ashtarak_gme.toml
 include flow/flow.mk
 include scripts/simulation.mk
 include tools/equiv.mk
+include eco/eco.mk
 
 .PHONY: test model-check unit bench signoff-function early signoff release final-checks picture
 
