@@ -28,42 +28,66 @@ unit:
 bench:
 	tb/run.sh $(BUILD)/bench
 
-# Sign-off of the sources and the testbench
-signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+# Sign-off of the sources and the testbench of release 1.1
+signoff-function: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # Constraints and taps of the placed block
 early: $(BLOCK_DIR)/place/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_DIR)/place/place.def
 
 # Whole sign-off
-# Rebuilds the block to GDS and its views, runs the sign-off command, then the
-# project's own checks on the final layout. Every step runs even after a
-# failure, and the target fails if any did.
-# SIGNOFF_FLAGS=--record renews the record of figures in runs/.
+# Rebuilds release 1.0 to its routed database, applies the release 1.1 ECO,
+# finishes the 1.1 block to GDS and its views, runs the sign-off command on
+# release 1.1's configuration, then the project's own checks on the 1.1
+# layout. Every step runs even after a failure, and the target fails if any
+# did. SIGNOFF_FLAGS=--record renews the record of figures in runs/.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 FINAL_DB := $(abspath $(BLOCK_DIR)/final/final.odb)
 
-signoff: gds views
+signoff: eco-gds eco-views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory final-checks || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Release sign-off
 # Run after make signoff on the same build: the release bars allow nothing
 # open.
-release: gds views
+release: eco-gds eco-views
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
+
+# Release 1.0, as built by the flow
+# Its committed views are kept in views/1.0.
+.PHONY: signoff-1.0 release-1.0 signoff-function-1.0 release-views-1.0
+signoff-1.0: gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	exit $$status
+
+release-1.0: gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
 
+signoff-function-1.0:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+
+release-views-1.0: $(addprefix $(BLOCK_DIR)/views/,$(RELEASE_VIEWS))
+	mkdir -p views/1.0
+	cp $^ views/1.0/
+	@echo "Views: copied $(RELEASE_VIEWS) into views/1.0/"
+
 # Project checks on the final layout
+# OLD_FILES names built files that the checks' own makes must take as they
+# are, since make passes no -o option down.
+OLD_FILES ?=
 final-checks: $(BLOCK_DIR)/final/final.odb
 	status=0; \
 	for step in report_clocks report_clock_gating report_vt xprop check_floorplan_final check_views; do \
-	  $(MAKE) --no-print-directory $$step || status=1; \
+	  $(MAKE) --no-print-directory $(addprefix -o ,$(OLD_FILES)) $$step || status=1; \
 	done; \
-	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(BLOCK_DIR)/final/final.v || status=1; \
+	$(MAKE) --no-print-directory $(addprefix -o ,$(OLD_FILES)) scan_shift SCAN_NETLIST=$(BLOCK_DIR)/final/final.v || status=1; \
 	for script in report_stall_slack report_crossing_slack; do \
 	  LAYOUT_DB=$(FINAL_DB) SPEF_FILE=$(abspath $(BLOCK_DIR)/final/final.spef) $(call lay_out,scripts/$$script.tcl,$(BLOCK_DIR)/final/$$script.log) || status=1; \
 	  grep -h "^PASS\|^FAIL\|^NOTE\|^Stall slack:\|^Crossing slack:" $(BLOCK_DIR)/final/$$script.log; \

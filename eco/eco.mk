@@ -78,3 +78,32 @@ $(ECO_DIR)/route/route.odb: $(ECO_DIR)/route/inputs.sha256
 	grep -h "^ECO:" $(@D)/eco.log
 
 endif
+
+# Release 1.1 through the flow's own targets
+# The flow's finish, GDS, view and check targets run on release 1.1's folder
+# in a make of their own, which takes the ECO's routed database as it is.
+ifndef ECO_LEVEL
+ECO_ROUTED := $(ECO_DIR)/route/route.odb
+ECO_CHECK_VARIABLES := ECO_LEVEL=1 BLOCK_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_DESIGN) OLD_FILES=$(ECO_ROUTED) \
+  SCAN_LAYOUT=$(ECO_ROUTED) SCAN_CHAINS_LOG=$(ECO_DIR)/route/eco.log XPROP_NETLIST=$(ECO_DIR)/final/final.v \
+  POWER_REPORT=$(BUILD)/signoff/ashtarak_gme_eco/report.json
+ECO_FLOW = $(MAKE) --no-print-directory $(ECO_CHECK_VARIABLES) -o $(ECO_ROUTED)
+
+.PHONY: eco eco-gds eco-views eco-checks eco-release-views eco-picture
+eco: eco-gds
+
+eco-gds: $(ECO_ROUTED)
+	$(ECO_FLOW) gds
+
+eco-views: eco-gds
+	$(ECO_FLOW) views
+
+eco-checks: eco-gds
+	$(ECO_FLOW) final-checks
+
+eco-release-views: eco-views
+	$(ECO_FLOW) release-views
+
+eco-picture: eco-gds
+	$(ECO_FLOW) picture
+endif

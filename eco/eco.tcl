@@ -454,8 +454,28 @@ proc report_slack {when} {
 report_slack "global route"
 
 # Repair the new paths
-# Start cells are held as they are, so the repair can only size the new
-# cells and buffer their nets.
+# Start cells, and nets that reach no new cell, are held as they are, so the
+# repair can only size and restructure the new cells and buffer their nets.
+# The margin asks the new counter's carry chain for the slack that the
+# flow's repair gave counter 3 in release 1.0 (+280 ps), so that the new
+# paths stay clear of the block's worst one (+109 ps at sign-off) after
+# extraction, which read 46 ps less than the global routes on a first try.
+set patch_setup_margin 150
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set reaches_patch 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $start_cells [[$iterm getInst] getName]]} {
+      set reaches_patch 1
+      break
+    }
+  }
+  if {!$reaches_patch} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -463,7 +483,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $patch_setup_margin
 
 # Repair hold only where it fails
 # The repair pads every endpoint near zero hold slack unless the margin is
@@ -478,6 +498,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
     $inst setDoNotTouch 0
   }
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -3,9 +3,14 @@
 include tools/sim.mk
 
 # SCAN_NETLIST may name another netlist of the same placement, whose chains
-# are judged against the lengths that the stitching reported.
+# are judged against the lengths that the stitching reported in
+# SCAN_CHAINS_LOG, the log of SCAN_LAYOUT. XPROP_NETLIST is the netlist of
+# the last reset check.
 SIM_DIR := $(BLOCK_DIR)/sim
 SCAN_NETLIST ?= $(SIM_DIR)/place.v
+SCAN_LAYOUT ?= $(BLOCK_DIR)/place/place.odb
+SCAN_CHAINS_LOG ?= $(BLOCK_DIR)/place/place.log
+XPROP_NETLIST ?= $(SIM_DIR)/place.v
 
 .PHONY: scan_shift xprop xprop_rtl xprop_synth xprop_place
 
@@ -17,9 +22,9 @@ $(SIM_DIR)/place.v: $(BLOCK_DIR)/place/place.odb scripts/write_netlist.tcl
 	grep -h "^Netlist:" $(@D)/write_netlist.log
 
 # Shift a pattern through every chain
-scan_shift: $(SCAN_NETLIST) $(BLOCK_DIR)/place/place.odb
+scan_shift: $(SCAN_NETLIST) $(SCAN_LAYOUT)
 	scripts/sim_netlist.sh $(SCAN_NETLIST) $(abspath $(SIM_DIR)/scan_shift) scripts/scan_shift_tb.sv
-	scripts/scan_chains.sh $(BLOCK_DIR)/place/place.log $(SIM_DIR)/scan_shift/chains.txt
+	scripts/scan_chains.sh $(SCAN_CHAINS_LOG) $(SIM_DIR)/scan_shift/chains.txt
 	$(call simulate,$(SIM_DIR)/scan_shift/files.f,scan_shift_tb,$(SIM_DIR)/scan_shift/sim.log,+chains=$(abspath $(SIM_DIR)/scan_shift/chains.txt))
 	grep -q "^SCAN SHIFT PASS" $(SIM_DIR)/scan_shift/sim.log
 
@@ -38,7 +43,7 @@ xprop_synth: $(BLOCK_DIR)/synth/synth.v
 	$(call simulate,$(SIM_DIR)/xprop_synth/files.f,xprop_tb,$(SIM_DIR)/xprop_synth/sim.log)
 	grep -q "^XPROP PASS" $(SIM_DIR)/xprop_synth/sim.log
 
-xprop_place: $(SIM_DIR)/place.v
+xprop_place: $(XPROP_NETLIST)
 	scripts/sim_netlist.sh $< $(abspath $(SIM_DIR)/xprop_place) tb/xprop_tb.sv
 	$(call simulate,$(SIM_DIR)/xprop_place/files.f,xprop_tb,$(SIM_DIR)/xprop_place/sim.log)
 	grep -q "^XPROP PASS" $(SIM_DIR)/xprop_place/sim.log
