@@ -89,8 +89,7 @@ ECO_CHECK_VARIABLES := ECO_LEVEL=1 BLOCK_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_DESIGN
   POWER_REPORT=$(BUILD)/signoff/ashtarak_gme_eco/report.json
 ECO_FLOW = $(MAKE) --no-print-directory $(ECO_CHECK_VARIABLES) -o $(ECO_ROUTED)
 
-.PHONY: eco eco-gds eco-views eco-checks eco-release-views eco-picture
-eco: eco-gds
+.PHONY: eco-gds eco-views eco-checks eco-release-views eco-picture
 
 eco-gds: $(ECO_ROUTED)
 	$(ECO_FLOW) gds

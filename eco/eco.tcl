@@ -195,6 +195,12 @@ foreach entry $moves {
   lassign $entry cell pin target
   connect_pin $cell $pin [net_of $target]
 }
+foreach name $patch_registers {
+  set inst [find_inst $name]
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    connect_pin $name SE $flop_scan_enable
+  }
+}
 puts "ECO: [llength $resolved] pins connected, [llength $moves] pins moved"
 
 # Join the supplies

@@ -21,17 +21,17 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Hand-off views kept with the release, made by make views and copied by make release-views
+# Hand-off views of release 1.0, made by make views and copied by make release-views-1.0
 [[rebuilt]]
-committed = "views/ashtarak_gme.lef"
+committed = "views/1.0/ashtarak_gme.lef"
 built = "$build/ashtarak_gme/views/ashtarak_gme.lef"
 
 [[rebuilt]]
-committed = "views/ashtarak_gme_SS.lib"
+committed = "views/1.0/ashtarak_gme_SS.lib"
 built = "$build/ashtarak_gme/views/ashtarak_gme_SS.lib"
 
 [[rebuilt]]
-committed = "views/ashtarak_gme_FF.lib"
+committed = "views/1.0/ashtarak_gme_FF.lib"
 built = "$build/ashtarak_gme/views/ashtarak_gme_FF.lib"
 
 # Memories
