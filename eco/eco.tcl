@@ -459,6 +459,42 @@ proc report_slack {when} {
 }
 report_slack "global route"
 
+# Size the new leaf buffers to the tree
+# The new leaf nets carry more wire than counter 3's, so the twins' masters
+# leave the new flops late, at the top of the tree's spread. Each new leaf
+# buffer takes the clock buffer whose flops' mean latency at SS comes nearest
+# to the mean latency of every core_clk flop.
+proc mean_latency {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene slow $pin}
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "no core_clk arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set tree_latency [mean_latency [all_registers -rise_clock core_clk -edge_triggered -clock_pins]]
+foreach half {low high} {
+  set buffer [find_inst clkbuf_eco_rejects_$half]
+  set best ""
+  foreach master $clock_buffers {
+    $buffer swapMaster [$db findMaster $master]
+    estimate_parasitics -global_routing
+    set latency [mean_latency [get_pins "u_regs.g_counter\\\[4\\\].$half*/CLK"]]
+    puts [format "ECO: %s half with %s, mean latency %.1f ps at SS, tree's %.1f ps" $half $master $latency $tree_latency]
+    if {$best eq "" || abs($latency - $tree_latency) < $best_gap} {
+      set best $master
+      set best_gap [expr {abs($latency - $tree_latency)}]
+    }
+  }
+  $buffer swapMaster [$db findMaster $best]
+  dict set cell_masters clkbuf_eco_rejects_$half $best
+  puts "ECO: $half half's leaf buffer is $best"
+}
+estimate_parasitics -global_routing
+
 # Repair the new paths
 # Start cells, and nets that reach no new cell, are held as they are, so the
 # repair can only size and restructure the new cells and buffer their nets.
@@ -511,6 +547,19 @@ foreach net $held_nets {
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_slack "repaired"
+
+# Report the new paths on their own
+# The new flops, the new gate and the read data flops end every path that
+# the patch adds or changes.
+set patch_ends [get_pins {u_regs.g_counter[4].*/D u_regs.g_counter[4].u_gate.u_cell/ENA u_axi.axi_rdata[*]/D}]
+foreach corner $corner_names {
+  foreach check {max min} {
+    set path [lindex [find_timing_paths -to $patch_ends -path_delay $check -corner $corner] 0]
+    puts [format "ECO: new paths, %s corner, %s slack %.1f ps, from %s to %s" $corner \
+      [expr {$check eq "max" ? "setup" : "hold"}] [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -corner slow
@@ -539,6 +588,17 @@ set removed [expr {[dict size $start_cells] - ([llength [$block getInsts]] - $ad
 puts "ECO: $added cells added, $removed removed, $moved moved, $resized resized"
 if {$moved || $resized || $removed} {
   error "the ECO changed start cells"
+}
+
+# Check the new flops' scan pins
+foreach name $patch_registers {
+  set inst [find_inst $name]
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  foreach pin {SE SI CLK D QN} {
+    if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+      error "new flop $name has no net on $pin"
+    }
+  }
 }
 
 # Drop the wires of nets whose pins changed

@@ -138,5 +138,9 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
 figure = "cells_added"
 max = 400
