@@ -19,6 +19,8 @@ ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch eco/model.patch)
 ECO_SIGNOFF_CONFIG := signoff/ashtarak_gme_eco.toml
 ECO_PATCHED := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCHES) | sort -u)
 
+include eco/bench.mk
+
 # Rules of the top make only
 # The ECO's checks rerun the flow's own targets in a make of their own, with
 # BLOCK_DIR pointed at release 1.1's folder and ECO_LEVEL set, where these

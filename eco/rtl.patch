@@ -17,7 +17,7 @@ Applied with patch -p1 to a copy of the release 1.0 sources by make.
  
 +  // A rejected result is counted at the edge that takes it from the port. The raw core reset
 +  // port is left out: while it is low and the synchronized reset not yet active, res_valid is
-+  // held low, and the count is cleared two edges later.
++  // held low, and the count is cleared once the synchronized reset acts.
 +  assign result_rejected = result_valid && res_ready && res_data[228];
 +
    // register slave

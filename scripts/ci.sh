@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 
 steps=(
   "model-check"
+  "eco-unit"
   "signoff-function"
   "place"
   "scan_shift"

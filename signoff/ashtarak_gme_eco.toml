@@ -125,6 +125,13 @@ fails = "bench:run/test=reject"
 patch = "tests/faults/settings_step_live.patch"
 fails = "bench:run/test=registers"
 
+# The release 1.1 counter's own hazard: a rejected result held by back-pressure must count once, at its take.
+# The fault edits the RTL patch, so the patched sources are written again before the bench runs.
+[[fault]]
+patch = "tests/faults/rejects_on_valid.patch"
+build = "make eco-src"
+fails = "bench:run/test=rejects"
+
 # ECO targets
 # The plan in the specification's release 1.1 section adds the counter's 32
 # flops and clock gate, its increment and enable logic, two clock buffers and
