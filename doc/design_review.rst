@@ -6,7 +6,11 @@ The plan was reviewed before any design work by working concrete cases through
 it, and its faults were fixed in the plan. The table keeps each fault with its
 failing case, its severity, the fix, and the testbench run or layout run that
 covers it. Rows DR-16 to DR-18 come from a second review of the plan, and
-DR-19 from the first sign-off of the layout.
+DR-19 from the first sign-off of the layout. Rows DR-20 to DR-26 come from an
+independent review of the release 1.1 ECO plan (the specification's Release
+1.1 change section), which was written and reviewed alongside the first ECO
+trials rather than before them, and DR-27 and DR-28 from the first ECO
+layouts.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +180,80 @@ DR-19 from the first sign-off of the layout.
        abstract frees exactly the declared notch.
      - floorplan check on run f2 (3,827 shapes, fails) and on run r2 (none,
        passes), records c1 and n2
+   * - DR-20
+     - The ECO copied the new flops' pins from the synthesized netlist, whose
+       flops have no scan pins, so the SE pins of all 32 REJECTS flops were
+       left open. In silicon each flop would load D or SI at random.
+     - serious
+     - The ECO joins every new flop's SE to the scan enable net of counter
+       3's flops, and stops if a new flop has an open pin.
+     - sign-off structure check (failed on the first ECO layout, passes
+       since), scan shift through chain 6, run e3
+   * - DR-21
+     - Between core_rst_n falling and the synchronized reset acting (two or
+       three edges) the result queue can still pop, so REJECTS can count a
+       rejected result that the port no longer offers, and a read in that
+       window can return more than the results taken. Gating the count with
+       the raw port would put an unsynchronized reset into the clock gate.
+     - minor
+     - Left as it is, as CANDIDATES does in release 1.0. The interface
+       specification gives the window and what a read in it returns.
+     - not tested: no run reads REJECTS inside the window; reset_core and
+       the rejects run check that it reads 0 after the reset
+   * - DR-22
+     - A fault planted in rtl/ would not reach the release 1.1 bench, which
+       reads the patched copy of the files that the RTL patch touches.
+     - moderate
+     - The fault that counts on res_valid alone edits eco/rtl.patch itself,
+       and its build step writes the patched sources again.
+     - sign-off faults check, run e3
+   * - DR-23
+     - The ECO's setup repair works on every endpoint under its margin, so
+       its report of hundreds of unrepaired 1.0 endpoints hid whether the
+       new paths passed.
+     - minor
+     - The ECO prints the worst setup and hold path into the new flops, the
+       new gate and the read data flops at each corner on its own.
+     - ECO log of run e3
+   * - DR-24
+     - The configuration set no target on resized start cells, which the
+       frozen placement check does not count as moved.
+     - minor
+     - A goal holds cells_resized to 0, beside cells_moved and
+       cells_removed.
+     - sign-off goals check, run e3
+   * - DR-25
+     - The register table, the chain lengths and the clock gating figures in
+       the documents still described release 1.0.
+     - minor
+     - The interface specification, the specification and the integration
+       notes describe release 1.1 and say which release brought each change.
+     - read against run e3
+   * - DR-26
+     - The new short paths from REJECTS into axi_rdata and the new scan hops
+       are judged on hold only after extraction, and the ECO reads only the
+       functional constraints.
+     - moderate
+     - The first whole sign-off of release 1.1 (run e2) found the worst hold
+       of the block on the new path from REJECTS bit 4 into axi_rdata[4],
+       +5.3 ps at FF against 1.0's +7.3 ps. The ECO now repairs hold on the
+       new nets with a 10 ps margin (26 buffers), and the sign-off judges
+       hold in both modes at FF, with the crossing script adding 20 ps of
+       skew.
+     - sign-off slack check and crossing slack script, runs e2 and e3
+   * - DR-27
+     - With counter 3's leaf buffer masters the new counter's flops sat at
+       the top of the core_clk spread, because their leaf nets carry more
+       wire, and the skew at SS rose from 28.2 to 42.7 ps (limit 40).
+     - moderate
+     - Each new leaf buffer takes the clock buffer whose flops' mean latency
+       comes nearest to the tree's mean (BUFx12f for both halves).
+     - clock report on the ECO layout (31.2 ps at SS), run e3
+   * - DR-28
+     - Copied gate for gate, the new counter's carry chain is a ripple of 20
+       gates, and a repair with the flow's 5 ps ECO margin left it at +46 ps
+       at SS after extraction, below the block's worst path of release 1.0.
+     - moderate
+     - The ECO repairs the new cells with a 150 ps margin, which restructures
+       the chain as the flow's repair did counter 3's.
+     - ECO log (new paths) and sign-off slack check, run e3

@@ -8,7 +8,9 @@ frame-buffer DMA streams into it, refines it and returns one result per
 candidate to mode decision. After the last candidate of a batch it also scores
 the identity model. This document gives everything that you can see at the
 ports and registers, and it is meant to be enough to verify the block from. The
-specification describes the design behind it.
+specification describes the design behind it. It describes release 1.1, which
+adds the REJECTS register and the ID's revision 02 to release 1.0. Every other
+port, register and result is as in release 1.0.
 
 Clocks
 ======
@@ -501,8 +503,9 @@ offsets within a 4 KB space. Unused bits read 0.
    * - 0x000
      - ID
      - RO
-     - 0x474D4501
-     - Block identifier
+     - 0x474D4502
+     - Block identifier. [7:0] is the revision, 0x02 from release 1.1
+       (0x474D4501 in release 1.0).
    * - 0x004
      - CTRL
      - RW
@@ -551,6 +554,13 @@ offsets within a 4 KB space. Unused bits read 0.
      - RO
      - FILTER_PAIRS
      - [1:0] number of filter pairs (2 in this design)
+   * - 0x028
+     - REJECTS
+     - RO
+     - 0
+     - Rejected results taken at the result port, counted at each edge with
+       res_valid, res_ready and res_data[228] high (from release 1.1; reads 0
+       in release 1.0)
    * - other
      - 
      - RO
@@ -558,10 +568,16 @@ offsets within a 4 KB space. Unused bits read 0.
      - Reads 0, writes are ignored
 
 The reset values of STATUS[0], STATUS[1] and STATUS[3] follow the core's own
-state. STATUS[1] is 1 while the core's synchronized reset is asserted. The four
-counters are 32 bits wide, count in the core domain, wrap at 2\ :sup:`32` and
+state. STATUS[1] is 1 while the core's synchronized reset is asserted. The five
+counters (CANDIDATES, PASSES, STALLS, FILL_WAITS and REJECTS) are 32 bits wide, count in the core domain, wrap at 2\ :sup:`32` and
 are cleared by a core reset only. They are read as synchronous paths, and a
-read returns the value at the edge at which it was accepted.
+read returns the value at the edge at which it was accepted. The identity
+result is never rejected, so it never counts in REJECTS. In the two or three
+core_clk edges after core_rst_n falls, before the synchronized reset acts,
+REJECTS can count a rejected result at each edge at which res_ready is high,
+although res_valid is already low. The count is cleared at the edge after
+them, so a read accepted in that window can return more than the results
+taken.
 
 The slave takes one write and one read at a time. A write needs both its
 address and its data, which may come in either order or together, and its
@@ -599,7 +615,7 @@ No port accepts or offers a transfer while the logic behind it is in reset.
        and beats in flight, the tile slots
      - the AXI transaction in flight, without a response
    * - Returned to reset values
-     - STATUS[0], STATUS[3] and the four counters
+     - STATUS[0], STATUS[3] and the five counters
      - CTRL, PICTURE and STEP, and STATUS[2] is set
    * - Kept
      - every AXI register and STATUS[2]

@@ -527,12 +527,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $patch_setup_margin
 
-# Repair hold only where it fails
-# The repair pads every endpoint near zero hold slack unless the margin is
-# below zero, and that would buffer a thousand start paths that already pass.
-if {[worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin -0.01
-}
+# Repair hold on the new paths
+# REJECTS reaches the AXI read data flops through two gates, and the first
+# sign-off of release 1.1 read +5.3 ps of hold there at FF, below release
+# 1.0's worst path (+7.3 ps). With the start cells and nets held, a 10 ps
+# margin buffers only the new nets.
+set patch_hold_margin 10
+repair_timing -hold -hold_margin $patch_hold_margin
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -551,19 +552,21 @@ report_slack "repaired"
 # Report the new paths on their own
 # The new flops, the new gate and the read data flops end every path that
 # the patch adds or changes.
-set patch_ends [get_pins {u_regs.g_counter[4].*/D u_regs.g_counter[4].u_gate.u_cell/ENA u_axi.axi_rdata[*]/D}]
+set patch_ends [get_pins {u_regs.g_counter\[4\].*/D u_regs.g_counter\[4\].u_gate.u_cell/ENA u_axi.axi_rdata\[*\]*/D}]
+puts "ECO: [llength $patch_ends] ends of new paths"
 foreach corner $corner_names {
   foreach check {max min} {
-    set path [lindex [find_timing_paths -to $patch_ends -path_delay $check -corner $corner] 0]
+    set worst ""
+    foreach path [find_timing_paths -to $patch_ends -path_delay $check -corner $corner -group_path_count 1000 -endpoint_path_count 1] {
+      if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
     puts [format "ECO: new paths, %s corner, %s slack %.1f ps, from %s to %s" $corner \
-      [expr {$check eq "max" ? "setup" : "hold"}] [get_property $path slack] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      [expr {$check eq "max" ? "setup" : "hold"}] [get_property $worst slack] \
+      [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
   }
 }
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
-report_checks -path_delay max -corner slow
-report_checks -path_delay min -corner fast
 
 # Check that no start cell moved or changed
 set moved 0
