@@ -13,16 +13,22 @@ registers and transfer rules are given in the interface specification
 (Ashtarak-GME interface), and the design behind them in the Ashtarak-GME
 specification.
 
-Measured figures in these notes come from release 1.0 (see Sign-off status),
-whose layout is that of sign-off run r2.
+These notes describe release 1.1, which adds the REJECTS register and the
+ID's revision 02 (Ashtarak-GME interface, section Registers) as a functional
+ECO on the routed layout of release 1.0. The outline, pins, power grid,
+abstract and every placed cell of release 1.0 are unchanged, so a chip that
+was built around release 1.0 takes release 1.1 by exchanging the GDS,
+netlist, parasitics and timing views. Measured figures in these notes come
+from the release 1.1 sign-off run e3 (see Sign-off status).
 
 Hand-off views
 ==============
 
 The block is handed off as the views below, all built from the signed-off
-routed layout. ``make views`` writes them into ``build/ashtarak_gme/views/``
-(``BUILD=FOLDER`` moves the build folder), and each view is rebuilt only when
-the content of its inputs changes.
+routed layout. ``make eco-views`` writes release 1.1's into
+``build/ashtarak_gme_eco/views/`` and ``make views`` release 1.0's into
+``build/ashtarak_gme/views/`` (``BUILD=FOLDER`` moves the build folder). Each
+view is rebuilt only when the content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -63,9 +69,11 @@ the content of its inputs changes.
 
 The first line of the abstract and of each timing view names the make target
 that wrote it. The abstract and the two timing views are also kept in the
-repository under ``views/``. ``make release-views`` copies the built ones
-there, and the sign-off's rebuilt check fails when a kept view differs from
-the one just built (Liberty figures may differ by 1% or 0.5 ps). The layout,
+repository, release 1.1's under ``views/`` and release 1.0's under
+``views/1.0/``. ``make eco-release-views`` and ``make release-views-1.0`` copy
+the built ones there, and the sign-off's rebuilt check fails when a kept view
+differs from the one just built (Liberty figures may differ by 1% or 0.5 ps).
+Release 1.1's abstract is identical to release 1.0's. The layout,
 netlist, parasitics and constraints are not kept.
 
 ``make views`` first runs the floorplan check on the final layout and makes
@@ -238,7 +246,7 @@ fewer straps raises the block's own drop above the measured figure.
    * - Static IR drop, VSS
      - 1.63% (11.4 mV), limit 2%, worst in a reference bank channel
    * - Power
-     - 62.35 mW, of which 35.13 mW in the SRAMs and 5.57 mW in the clock
+     - 62.37 mW, of which 35.13 mW in the SRAMs and 5.58 mW in the clock
        network
 
 The SRAM power and therefore the IR drop are estimates, because the SRAM has
@@ -261,7 +269,8 @@ to the skew of every crossing path. Data crosses in both directions, so a
 difference of either sign costs hold on the paths into the later clock and
 setup on the paths into the earlier one. The block's constraints carry 20 ps
 of extra uncertainty between the two clocks in both directions. The tightest crossing
-is hold at FF, which leaves 18.0 ps with those 20 ps counted.
+is hold at FF, which leaves 20.3 ps with those 20 ps counted, on the path
+from REJECTS into the AXI read data (18.0 ps on another path in release 1.0).
 
 Balance the two pins to each other, not the registers behind them. The
 difference between the block's own trees is already timed inside the block.
@@ -278,20 +287,20 @@ sinks.
      - FF
      - Note
    * - core_clk
-     - 227.3 ps
-     - 134.7 ps
-     - 14,209 registers, skew 28.2 ps (SS) and 16.7 ps (FF)
+     - 227.5 ps
+     - 134.8 ps
+     - 14,241 registers, skew 31.9 ps (SS) and 20.5 ps (FF)
    * - axi_clk
-     - 254.5 ps
-     - 142.0 ps
-     - 118 registers, skew 5.5 ps (SS) and 4.5 ps (FF)
+     - 255.8 ps
+     - 142.7 ps
+     - 118 registers, skew 6.3 ps (SS) and 5.0 ps (FF)
    * - axi_clk less core_clk
-     - 27.3 ps
-     - 7.3 ps
+     - 28.3 ps
+     - 7.9 ps
      - inside the block, already timed
    * - SRAM clock pins
-     - 231.3 to 244.8 ps
-     - 134.4 to 143.8 ps
+     - 231.4 to 248.5 ps
+     - 134.4 to 145.6 ps
      - on the core_clk register tree
 
 .. list-table::
@@ -304,20 +313,20 @@ sinks.
      - FF
    * - core_clk to axi_clk
      - setup
-     - 348.7 ps
-     - 663.4 ps
+     - 225.0 ps
+     - 597.7 ps
    * - core_clk to axi_clk
      - hold
-     - 57.9 ps
-     - 18.0 ps
+     - 56.2 ps
+     - 20.3 ps
    * - axi_clk to core_clk
      - setup
-     - 235.9 ps
-     - 395.1 ps
+     - 232.7 ps
+     - 393.4 ps
    * - axi_clk to core_clk
      - hold
-     - 94.9 ps
-     - 25.0 ps
+     - 96.7 ps
+     - 26.0 ps
 
 Resets
 ======
@@ -366,8 +375,8 @@ master.
    * - Largest output load in the views
      - 92.16 fF
    * - Input pin capacitance
-     - under 1 fF on 531 of the 755 signal pins, 2.6 fF on core_clk,
-       9.8 fF on scan_en, and 2 to 17.8 fF on 69 bits of fill_data
+     - under 1 fF on 526 of the 755 signal pins, 2.6 fF on core_clk,
+       9.8 fF on scan_en, and 2 to 19.7 fF on 69 bits of fill_data
 
 The timing views hold no input driver, so your own drivers count at the
 chip. Size the DMA's drivers for the fill_data bits of the highest
@@ -389,9 +398,13 @@ output, so a chain of odd length shifts its data out inverted.
      - Clock
      - Flops each
      - Output
-   * - 0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13
+   * - 0, 1, 2, 4, 5, 8, 9, 10, 12, 13
      - core_clk
      - 947
+     - inverted
+   * - 6
+     - core_clk
+     - 979 (947 in release 1.0)
      - inverted
    * - 3, 7, 11, 14
      - core_clk
@@ -440,148 +453,148 @@ SS), which the chip does not get.
      - FF block
      - FF gap
    * - fill inputs, setup
-     - 120.09
-     - 120.25
+     - 120.35
+     - 120.51
      - -0.16
-     - 298.63
-     - 298.80
+     - 299.10
+     - 299.27
      - -0.17
    * - fill inputs, hold
-     - 23.97
-     - 21.84
+     - 24.46
+     - 22.33
      - 2.14
-     - 10.46
-     - 8.49
+     - 11.05
+     - 9.08
      - 1.97
    * - fill outputs, setup
-     - 142.68
-     - 143.03
+     - 142.53
+     - 142.88
      - -0.36
-     - 335.80
-     - 336.22
+     - 336.05
+     - 336.47
      - -0.42
    * - fill outputs, hold
-     - 74.36
-     - 74.26
-     - 0.11
-     - 30.44
-     - 30.45
+     - 74.61
+     - 74.51
+     - 0.10
+     - 30.90
+     - 30.91
      - -0.01
    * - cand inputs, setup
-     - 185.18
-     - 185.49
+     - 185.24
+     - 185.55
      - -0.31
-     - 369.73
-     - 369.93
+     - 370.14
+     - 370.34
      - -0.20
    * - cand inputs, hold
-     - 68.72
-     - 68.90
+     - 69.23
+     - 69.41
      - -0.18
-     - 23.38
-     - 23.49
+     - 23.99
+     - 24.09
      - -0.11
    * - cand outputs, setup
-     - 184.17
-     - 184.58
+     - 195.13
+     - 195.54
      - -0.41
-     - 365.58
-     - 365.87
+     - 369.72
+     - 370.01
      - -0.29
    * - cand outputs, hold
-     - 121.03
-     - 121.03
+     - 121.27
+     - 121.28
      - -0.01
-     - 53.50
-     - 53.57
+     - 55.24
+     - 55.32
      - -0.08
    * - res inputs, setup
-     - 164.23
-     - 164.86
-     - -0.63
-     - 351.20
-     - 351.57
+     - 137.06
+     - 137.73
+     - -0.67
+     - 339.95
+     - 340.33
      - -0.38
    * - res inputs, hold
-     - 59.90
-     - 59.43
-     - 0.48
-     - 26.24
-     - 25.88
-     - 0.37
+     - 85.13
+     - 84.79
+     - 0.34
+     - 38.37
+     - 38.09
+     - 0.28
    * - res outputs, setup
-     - 248.73
-     - 249.19
-     - -0.46
-     - 415.57
-     - 415.76
+     - 246.62
+     - 247.07
+     - -0.45
+     - 414.71
+     - 414.90
      - -0.19
    * - res outputs, hold
-     - 65.33
-     - 65.22
+     - 65.68
+     - 65.57
      - 0.11
-     - 24.87
-     - 24.89
+     - 25.37
+     - 25.39
      - -0.02
    * - axi inputs, setup
-     - 511.18
-     - 511.35
-     - -0.17
-     - 784.43
-     - 784.53
-     - -0.11
+     - 415.68
+     - 415.95
+     - -0.28
+     - 738.36
+     - 738.52
+     - -0.16
    * - axi inputs, hold
-     - 40.03
-     - 40.02
+     - 40.60
+     - 40.59
      - 0.01
-     - 10.65
-     - 10.63
-     - 0.01
+     - 10.79
+     - 10.77
+     - 0.02
    * - axi outputs, setup
-     - 663.82
-     - 664.48
+     - 647.34
+     - 648.00
      - -0.66
-     - 873.84
-     - 874.18
+     - 865.82
+     - 866.17
      - -0.35
    * - axi outputs, hold
-     - 72.29
-     - 72.26
-     - 0.03
-     - 31.27
-     - 31.38
-     - -0.11
+     - 72.16
+     - 72.14
+     - 0.02
+     - 30.98
+     - 31.10
+     - -0.12
    * - scan inputs, setup
-     - 174.38
-     - 174.50
+     - 162.57
+     - 162.69
      - -0.13
-     - 322.93
-     - 323.01
+     - 316.48
+     - 316.56
      - -0.08
    * - scan inputs, hold
-     - 44.67
-     - 44.68
+     - 44.13
+     - 44.13
      - 0.00
-     - 17.39
-     - 17.38
-     - 0.01
+     - 16.57
+     - 16.55
+     - 0.02
    * - scan outputs, setup
-     - 145.04
-     - 145.68
+     - 145.55
+     - 146.19
      - -0.64
-     - 298.94
-     - 299.20
+     - 299.53
+     - 299.80
      - -0.26
    * - scan outputs, hold
-     - 113.91
-     - 113.89
-     - 0.03
-     - 47.71
-     - 47.60
+     - 114.31
+     - 114.20
+     - 0.11
+     - 48.17
+     - 48.06
      - 0.11
    * - core_clk least period
-     - 896.77
-     - 896.77
+     - 896.78
+     - 896.78
      - 0.00
      - 525.29
      - 525.29
@@ -614,13 +627,16 @@ instance path.
 Sign-off status
 ===============
 
-``make signoff`` from a clean checkout of commit 81a1806 ended with SIGNOFF
-PASS (run r2), the committed views equal to the built ones, and every project
-check of the final layout passed: the floorplan check with no shape in the
-notch, the view check, clock trees and clock gating, crossings with 20 ps of
-pin skew, stall paths, SLVT share, scan shift and the reset check. The release
-sign-off of the same layout, which allows nothing open, is recorded in
-``runs/`` (run v1), and the README names the release commit.
+``make signoff`` from a clean checkout of commit 5bd39c7 rebuilt release 1.0
+to its routed database, applied the release 1.1 ECO and ended with SIGNOFF
+PASS on the release 1.1 configuration (run e3), with its frozen check against
+the routed 1.0 database passing, the committed views equal to the built ones,
+and every project check of the 1.1 layout passing: the floorplan check with no
+shape in the notch, the view check, clock trees and clock gating, crossings
+with 20 ps of pin skew, stall paths, SLVT share, scan shift and the reset
+check. The release sign-off of release 1.1 is recorded in ``runs/`` (run v2),
+and the README names the release commit. ``make signoff-1.0`` still signs off
+release 1.0 on its own layout.
 
 The following is not covered by the sign-off:
 
@@ -637,4 +653,6 @@ The following is not covered by the sign-off:
 * The timing views read about 2 ps more hold slack on the fill inputs than
   the block itself (see Timing views).
 * The first buffer of 69 fill_data bits sits far from its pin, so those pins
-  carry 2 to 17.8 fF, which the chip's drivers see.
+  carry 2 to 19.7 fF in release 1.1, which the chip's drivers see. In
+  release 1.0 the largest was 17.8 fF. The ECO's detailed route rewired 901
+  nets by the sign-off's count, against the 316 that it routed again.

@@ -18,16 +18,16 @@ ashtarak_gme,wire_length_um,746795
 ashtarak_gme_eco,bench_block_cycles,32.05
 ashtarak_gme_eco,bench_workload_end_ns,523221
 ashtarak_gme_eco,bench_workload_start_ns,104
-ashtarak_gme_eco,cell_area_um2,9826.1
+ashtarak_gme_eco,cell_area_um2,9828.06
 ashtarak_gme_eco,core_area_um2,26481.9
 ashtarak_gme_eco,die_area_um2,27919
 ashtarak_gme_eco,excepted_endpoints,62
 ashtarak_gme_eco,exceptions,6
-ashtarak_gme_eco,hold_slack_ns,0.005256
+ashtarak_gme_eco,hold_slack_ns,0.007328
 ashtarak_gme_eco,max_delays_ns,13.5
 ashtarak_gme_eco,period_ns,1
-ashtarak_gme_eco,power_mw,62.3704
+ashtarak_gme_eco,power_mw,62.3701
 ashtarak_gme_eco,setup_slack_ns,0.10899
 ashtarak_gme_eco,synth_cells,49468
 ashtarak_gme_eco,timed_endpoints,58700
-ashtarak_gme_eco,wire_length_um,750912
+ashtarak_gme_eco,wire_length_um,750904
