@@ -100,6 +100,43 @@ is the design area (cells and macros) in square micrometres.
      - 0
      - 0
      - 14,010
+   * - e1
+     - 928dbff to 2f61352
+     - release 1.1 ECO trials on the routed 1.0 database, to GDS
+     - +103.2 (trials 4 to 7, end of flow)
+     - 0
+     - +17.5 / +5.5 (end of flow)
+     - 0
+     - 0
+     - not recorded
+   * - e2
+     - 0bc0507
+     - make signoff of release 1.1 from a clean checkout, SIGNOFF FAIL on the
+       rebuilt views only
+     - +109.0 (extracted)
+     - 0
+     - +18.3 / +5.3 (extracted, new path)
+     - 0
+     - 0
+     - 14,040
+   * - e3
+     - 5bd39c7
+     - make signoff of release 1.1 from a clean checkout, SIGNOFF PASS
+     - +109.0 (extracted)
+     - 0
+     - +17.3 / +7.3 (extracted)
+     - 0
+     - 0
+     - 14,041
+   * - v2
+     - 0ae3c5b
+     - release sign-off of release 1.1 on e3's build, SIGNOFF PASS
+     - +109.0 (extracted)
+     - 0
+     - +17.3 / +7.3 (extracted)
+     - 0
+     - 0
+     - 14,041
 
 Records:
 
@@ -113,3 +150,6 @@ Records:
 * `n2: the L as die and core <n2_notch_closure.rst>`_
 * `r2: sign-off of the L from a clean checkout <r2_signoff_l.rst>`_
 * `v1: release 1.0 <v1_release.rst>`_
+* `e1: release 1.1 ECO trials <e1_eco_trials.rst>`_
+* `e3: sign-off of release 1.1 from a clean checkout (and e2 before it) <e3_signoff_1_1.rst>`_
+* `v2: release 1.1 <v2_release_1_1.rst>`_
