@@ -92,7 +92,7 @@ set gate_scan_enable [[$twin_gate findITerm SE] getNet]
 # Every pin: and port: net is looked up before any pin moves.
 proc resolve {spec cell pin} {
   global gate_clock flop_scan_enable gate_scan_enable patch_registers
-  lassign [split $spec :] kind name
+  set kind [lindex [split $spec :] 0]
   set name [string range $spec [expr {[string length $kind] + 1}] end]
   switch $kind {
     new {
@@ -339,9 +339,6 @@ if {$moved} {
 # Stitch the new flops into the nearest chains
 # Each half goes in ahead of the core_clk flop nearest to it, in the order of
 # a walk along the rows.
-proc chain_successor_net {inst} {
-  return [[$inst findITerm SI] getNet]
-}
 foreach half {low high} {
   set flops {}
   set sum_x 0
@@ -497,7 +494,9 @@ estimate_parasitics -global_routing
 
 # Repair the new paths
 # Start cells, and nets that reach no new cell, are held as they are, so the
-# repair can only size and restructure the new cells and buffer their nets.
+# repair can only size and restructure the new cells and buffer the nets that
+# reach them. A start net that also feeds a new cell stays free, so a buffer
+# put on it can take some of its start loads too.
 # The margin asks the new counter's carry chain for the slack that the
 # flow's repair gave counter 3 in release 1.0 (+280 ps), so that the new
 # paths stay clear of the block's worst one (+109 ps at sign-off) after
@@ -530,8 +529,8 @@ repair_timing -setup -setup_margin $patch_setup_margin
 # Repair hold on the new paths
 # REJECTS reaches the AXI read data flops through two gates, and the first
 # sign-off of release 1.1 read +5.3 ps of hold there at FF, below release
-# 1.0's worst path (+7.3 ps). With the start cells and nets held, a 10 ps
-# margin buffers only the new nets.
+# 1.0's worst path (+7.3 ps). The 10 ps margin buffers the read data nets,
+# and on the few start nets that feed new cells it can buffer start loads.
 set patch_hold_margin 10
 repair_timing -hold -hold_margin $patch_hold_margin
 detailed_placement
