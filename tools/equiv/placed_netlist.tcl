@@ -6,11 +6,16 @@ set block [ord::get_db_block]
 
 # Drop the removed outputs
 # The RTL ties these ports low while the layout drives them from the scan
-# chains, so the check compares the design without them.
+# chains, so the check compares the design without them. A port buffer's net
+# is dont_touch and is released first.
 set removed 0
 foreach port $::env(REMOVED_OUTPUTS) {
   foreach bterm [$block getBTerms] {
     if {[regexp "^${port}(\\\[\[0-9\]+\\\])?\$" [$bterm getName]]} {
+      set net [$bterm getNet]
+      if {$net ne "NULL"} {
+        $net setDoNotTouch 0
+      }
       odb::dbBTerm_destroy $bterm
       incr removed
     }
