@@ -550,6 +550,180 @@ if {!$stitched && !$placed} {
     [format "%d flops, %d outside a chain, lengths %s %s" [dict size $flops] $loose $lengths [lrange $faults 0 3]]
 }
 
+# Check the port buffers
+# Release 1.2 buffers every port that the logic uses at its pin. Ports are
+# grouped as in the view check, with the clocks in a group of their own.
+if {$port_buffers} {
+  set target_pin_capacitance 3.0
+  set port_groups {
+    clocks        input  {core_clk axi_clk}
+    resets        input  {*_rst_n}
+    fill_inputs   input  {fill_*}
+    fill_outputs  output {fill_*}
+    cand_inputs   input  {cand_*}
+    cand_outputs  output {cand_*}
+    res_inputs    input  {res_*}
+    res_outputs   output {res_*}
+    axi_inputs    input  {axi_*}
+    axi_outputs   output {axi_*}
+    scan_inputs   input  {scan_*}
+    scan_outputs  output {scan_*}
+  }
+
+  # Read the port nets' parasitics
+  # The final block has its extracted SPEF, and a placed block gets the
+  # placement estimate.
+  set spef [expr {[info exists ::env(SPEF_FILE)] ? $::env(SPEF_FILE) : ""}]
+  if {$spef ne ""} {
+    puts "Floorplan check: reading $spef at corners $corner_names"
+    foreach corner $corner_names {
+      read_spef -corner $corner $spef
+    }
+    set parasitics extracted
+  } else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics estimated
+  }
+
+  # Sort the ports into groups
+  set members {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set direction [string tolower [$bterm getIoType]]
+    set found ""
+    foreach {group wanted patterns} $port_groups {
+      foreach pattern $patterns {
+        if {$found eq "" && $direction eq $wanted && [string match $pattern $name]} {
+          set found $group
+        }
+      }
+    }
+    if {$found eq ""} {
+      error "port $name ($direction) is in no group"
+    }
+    dict lappend members $found $bterm
+  }
+
+  # Check each port's buffer and measure its pin
+  # A port without a proper buffer is measured to the nearest cell pin on its
+  # net, so the figures still show how far its first cell sits.
+  proc box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  proc port_distance {bterm iterms} {
+    lassign [box_centre [[lindex [$bterm getBPins] 0] getBBox]] pin_x pin_y
+    set nearest ""
+    foreach iterm $iterms {
+      lassign [box_centre [$iterm getBBox]] x y
+      set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    return $nearest
+  }
+  proc buffer_faults {bterm} {
+    global port_buffer_cell
+    set net [$bterm getNet]
+    set wanted_pin [expr {[$bterm getIoType] eq "INPUT" ? "A" : "Y"}]
+    set iterms [$net getITerms]
+    if {[llength [$net getBTerms]] != 1} {
+      return "shares its net with another port"
+    }
+    if {[llength $iterms] != 1} {
+      return "net has [llength $iterms] cell pins"
+    }
+    set iterm [lindex $iterms 0]
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$cell ne $port_buffer_cell || $pin ne $wanted_pin} {
+      return "net reaches $cell/$pin of [$inst getName]"
+    }
+    set faults {}
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend faults "[$inst getName] is [$inst getPlacementStatus]"
+    }
+    if {![$inst isDoNotTouch]} {
+      lappend faults "[$inst getName] is not dont_touch"
+    }
+    if {![$net isDoNotTouch]} {
+      lappend faults "net [$net getName] is not dont_touch"
+    }
+    return [join $faults ", "]
+  }
+  set slow_corner [sta::find_corner [lindex $corner_names 0]]
+  set fast_corner [sta::find_corner [lindex $corner_names 1]]
+  foreach {group direction patterns} $port_groups {
+    if {![dict exists $members $group]} continue
+    set bterms [dict get $members $group]
+    set buffered 0
+    set unread {}
+    set faults {}
+    set worst_distance ""
+    set worst_slow ""
+    set worst_fast ""
+    foreach bterm $bterms {
+      set name [$bterm getName]
+      set net [$bterm getNet]
+      if {$net eq "NULL" || ![llength [$net getITerms]]} {
+        if {[$bterm getIoType] eq "INPUT"} {
+          lappend unread $name
+        } else {
+          lappend faults "$name is undriven"
+        }
+        continue
+      }
+      set fault [buffer_faults $bterm]
+      if {$fault eq ""} {
+        incr buffered
+      } else {
+        lappend faults "$name: $fault"
+      }
+      set distance [port_distance $bterm [$net getITerms]]
+      if {$worst_distance eq "" || $distance > [lindex $worst_distance 0]} {
+        set worst_distance [list $distance $name]
+      }
+
+      # Add the wire and the loads at each corner
+      if {[$bterm getIoType] eq "INPUT"} {
+        set sta_net [get_nets -of_objects [get_ports $name]]
+        set slow [expr {1e15 * [$sta_net capacitance $slow_corner max]}]
+        set fast [expr {1e15 * [$sta_net capacitance $fast_corner max]}]
+        if {$worst_slow eq "" || $slow > [lindex $worst_slow 0]} {
+          set worst_slow [list $slow $name]
+        }
+        if {$worst_fast eq "" || $fast > [lindex $worst_fast 0]} {
+          set worst_fast [list $fast $name]
+        }
+      }
+    }
+
+    # Judge the group
+    set count [llength $bterms]
+    set detail [format "%-13s %d of %d ports buffered with %s" $group $buffered $count $port_buffer_cell]
+    if {[llength $unread]} {
+      append detail ", [llength $unread] unread inputs pass ([join $unread { }])"
+    }
+    if {[llength $faults]} {
+      append detail ", [llength $faults] faults: [join [lrange $faults 0 2] {; }]"
+    }
+    judge port_buffers [expr {![llength $faults]}] $detail
+    if {$worst_distance ne ""} {
+      lassign $worst_distance distance name
+      judge port_distance [expr {$distance <= $port_buffer_distance}] \
+        [format "%-13s worst %.2f um (%s), limit %.1f um" $group $distance $name $port_buffer_distance]
+    }
+    if {$worst_slow ne ""} {
+      judge pin_capacitance [expr {[lindex $worst_slow 0] <= $target_pin_capacitance && [lindex $worst_fast 0] <= $target_pin_capacitance}] \
+        [format "%-13s largest %.2f fF at SS (%s), %.2f fF at FF (%s), %s, limit %.1f fF" $group \
+          {*}$worst_slow {*}$worst_fast $parasitics $target_pin_capacitance]
+    }
+  }
+}
+
 # Verdict
 if {[dict size $failed]} {
   error "[dict size $failed] floorplan checks failed: [dict keys $failed]"

@@ -110,7 +110,7 @@ if {$side eq "block"} {
   read_db $build/final/final.odb
   read_spef $build/final/final.spef
   set ::clock_tree_built 1
-  read_constraints constraints/func.sdc
+  read_mode_constraints func
   set_propagated_clock [all_clocks]
   read_spef $build/final/final.spef
   puts [format "View check: block, setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
@@ -310,6 +310,7 @@ if {$side eq "block"} {
   set statements [split [regsub -all {\\\n\s*} $text " "] \n]
   set port_clocks {}
   set clocks {}
+  set internal {}
   foreach statement $statements {
     set command [lindex [regexp -inline {^\s*(\S+)} $statement] 1]
     if {$command eq "" || [string match #* $command] || $command in {current_design set_driving_cell set_load}} {
@@ -323,6 +324,16 @@ if {$side eq "block"} {
     if {$command ni {create_clock create_generated_clock set_propagated_clock set_clock_uncertainty set_case_analysis
         set_timing_derate set_max_delay set_min_delay set_false_path set_multicycle_path set_input_delay set_output_delay}} {
       error "block constraints: can't replay '$statement'"
+    }
+
+    # Leave out statements on internal pins
+    # The wrapper holds the block's ports alone. Such a statement (the SRAM
+    # hold margin) bears on paths inside the block, which the wrapper doesn't
+    # time, so it is noted and not replayed.
+    if {[string match {*\[get_pins *} $statement]} {
+      puts [format "NOTE %-34s not replayed: %s" "$corner internal pins" [string trim $statement]]
+      lappend internal $statement
+      continue
     }
     if {$command in {create_clock create_generated_clock}} {
       regexp {\-name (\S+)} $statement -> clock
@@ -342,7 +353,7 @@ if {$side eq "block"} {
     set_clock_latency -source -early $early [get_clocks ${clock}_outside]
   }
   foreach statement $statements {
-    if {![string match set_clock_uncertainty* $statement]} continue
+    if {![string match set_clock_uncertainty* $statement] || $statement in $internal} continue
     set variants [list $statement]
     foreach clock $clocks {
       foreach variant $variants {
@@ -379,23 +390,35 @@ if {$side eq "block"} {
   }
 
   # Compare each group with the block
-  # Good views came within 2.2 ps of the block. The largest gap is the hold
-  # of the fill inputs, whose model reads about 2 ps more slack than the
-  # block at both corners. A view that counts the clock port's driver into
-  # its arcs is off by that driver, 4.4 to 5.5 ps on the core_clk groups at
-  # SS, so the tolerance lies between the two.
-  set tolerance 3.0
+  # The views may read less slack than the block but never more. The views
+  # of releases 1.0 and 1.1 read at most 0.34 ps more, the fill inputs' hold
+  # aside, so 0.5 ps is left for the model's rounding. That hold read about
+  # 2 ps more through the unbuffered fill pins, which release 1.2 buffers.
+  # Good views read up to 0.74 ps less, so a view more than 3.0 ps below the
+  # block is taken as broken. A view that counts the clock port's driver into
+  # its arcs is off by that driver either way, about 1.4 ps behind a port
+  # buffer and 4.4 to 5.5 ps without, and fails on its optimistic half.
+  set optimism_limit 0.5
+  set pessimism_limit 3.0
   set failures 0
-  proc judge {name view block {allowance 0.0}} {
-    global tolerance failures
+  proc judge {name view block {allowance 0.0} {sense 1}} {
+    global optimism_limit pessimism_limit failures
+    set verdict ""
     if {$view eq "INF" || $block eq "INF"} {
       set passed [expr {$view eq $block}]
       set gap "-"
     } else {
-      set gap [format %.2f [expr {$view - $block - $allowance}]]
-      set passed [expr {abs($gap) <= $tolerance}]
+      set gap [expr {$view - $block - $allowance}]
+      set optimism [expr {$sense * $gap}]
+      set passed [expr {$optimism <= $optimism_limit && $optimism >= -$pessimism_limit}]
+      if {$optimism > $optimism_limit} {
+        set verdict ", optimistic"
+      } elseif {!$passed} {
+        set verdict ", pessimistic beyond $pessimism_limit ps"
+      }
+      set gap [format %+.2f $gap]
     }
-    puts [format "%-4s %-34s view %9s ps, block %9s ps, gap %6s ps" [expr {$passed ? "PASS" : "FAIL"}] $name [ps $view] [ps $block] $gap]
+    puts [format "%-4s %-34s view %9s ps, block %9s ps, gap %7s ps%s" [expr {$passed ? "PASS" : "FAIL"}] $name [ps $view] [ps $block] $gap $verdict]
     if {!$passed} {
       incr failures
     }
@@ -432,6 +455,7 @@ if {$side eq "block"} {
 
   # Compare the least periods
   # The view holds a period check on a clock pin where its writer gave one.
+  # A view that asks for a shorter period than the block is optimistic.
   with_output_to_variable report {report_check_types -min_period -max_count 100}
   set view_periods {}
   foreach {line pin period} [regexp -all -inline -line {^u_block/(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s} $report] {
@@ -444,7 +468,7 @@ if {$side eq "block"} {
   dict for {clock period} [dict get $block min_periods] {
     set pin [get_full_name [get_property [get_clocks $clock] sources]]
     if {[dict exists $view_periods $pin]} {
-      judge "$corner $clock least period" [dict get $view_periods $pin] $period
+      judge "$corner $clock least period" [dict get $view_periods $pin] $period 0.0 -1
     } else {
       puts [format "NOTE %-34s no period check in the timing view, block %.2f ps" "$corner $clock least period" $period]
     }
@@ -460,11 +484,48 @@ if {$side eq "block"} {
     }
   }
 
+  # Check the input pin capacitance
+  # Release 1.2 buffers every port at its pin, which holds each input pin of
+  # the timing view to the specification's 3.0 fF.
+  if {$port_buffers} {
+    set pin_capacitance_limit 3.0
+    set cell_pins {}
+    foreach pin [get_lib_pins -of_objects [get_lib_cells ${top}_$tag/$top]] {
+      if {[get_property $pin direction] eq "input"} {
+        dict set cell_pins [get_full_name $pin] [get_property $pin capacitance]
+      }
+    }
+    set input_groups [dict create clocks [get_ports $clock_ports]]
+    dict for {group ports} $members {
+      if {[get_property [lindex $ports 0] direction] eq "input"} {
+        dict set input_groups $group $ports
+      }
+    }
+    dict for {group ports} $input_groups {
+      set largest 0.0
+      set largest_port ""
+      foreach port $ports {
+        set name [get_full_name $port]
+        set capacitance [dict get $cell_pins $name]
+        if {$capacitance > $largest} {
+          set largest $capacitance
+          set largest_port $name
+        }
+      }
+      set passed [expr {$largest <= $pin_capacitance_limit}]
+      puts [format "%-4s %-34s largest %.2f fF (%s), limit %.1f fF" [expr {$passed ? "PASS" : "FAIL"}] \
+        "$corner $group pin capacitance" $largest $largest_port $pin_capacitance_limit]
+      if {!$passed} {
+        incr failures
+      }
+    }
+  }
+
   # Verdict
   if {$failures} {
     error "$failures view checks failed at the $corner corner"
   }
-  puts "View check: $corner corner, every group within $tolerance ps of the block"
+  puts "View check: $corner corner, no group more than $optimism_limit ps optimistic or $pessimism_limit ps pessimistic"
 
 } else {
   error "unknown side $side"
