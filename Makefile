@@ -8,6 +8,7 @@ include flow/flow.mk
 include scripts/simulation.mk
 include tools/equiv.mk
 include eco/eco.mk
+include flow/release12.mk
 
 .PHONY: test model-check unit bench signoff-function early signoff release final-checks picture
 
@@ -28,35 +29,50 @@ unit:
 bench:
 	tb/run.sh $(BUILD)/bench
 
-# Sign-off of the sources and the testbench of release 1.1
+# Sign-off of the sources and the testbench of release 1.2
 signoff-function: eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+	signoff run $(R12_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # Constraints and taps of the placed block
 early: $(BLOCK_DIR)/place/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_DIR)/place/place.def
 
 # Whole sign-off
-# Rebuilds release 1.0 to its routed database, applies the release 1.1 ECO,
-# finishes the 1.1 block to GDS and its views, runs the sign-off command on
-# release 1.1's configuration, then the project's own checks on the 1.1
+# Rebuilds release 1.0 to its routed database, the start of the frozen
+# check, builds release 1.2 to GDS and its views, runs the sign-off command
+# on release 1.2's configuration, then the project's own checks on the 1.2
 # layout. Every step runs even after a failure, and the target fails if any
 # did. SIGNOFF_FLAGS=--record renews the record of figures in runs/.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 FINAL_DB := $(abspath $(BLOCK_DIR)/final/final.odb)
 
-signoff: eco-gds eco-views
+signoff: $(BLOCK_DIR)/route/route.odb r12-views
 	status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	signoff run $(R12_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(R12_MAKE) final-checks || status=1; \
 	exit $$status
 
 # Release sign-off
 # Run after make signoff on the same build: the release bars allow nothing
 # open.
-release: eco-gds eco-views
+release: $(BLOCK_DIR)/route/route.odb r12-views
+	signoff run $(R12_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
+
+# Release 1.1, the functional ECO on release 1.0's routed database
+# Its committed views are kept in views/1.1.
+.PHONY: signoff-1.1 release-1.1 signoff-function-1.1
+signoff-1.1: eco-gds eco-views
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+release-1.1: eco-gds eco-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
+
+signoff-function-1.1: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # Release 1.0, as built by the flow
 # Its committed views are kept in views/1.0.
@@ -78,13 +94,41 @@ release-views-1.0: $(addprefix $(BLOCK_DIR)/views/,$(RELEASE_VIEWS))
 	cp $^ views/1.0/
 	@echo "Views: copied $(RELEASE_VIEWS) into views/1.0/"
 
+# Release 1.0's routed layout, unchanged
+# The layout scripts serve releases 1.0 and 1.2, so a landing rebuilds
+# release 1.0 to its routed DEF and compares its checksum with the one that
+# make record-1.0 wrote from the released layout, at the same thread count.
+.PHONY: check-1.0 record-1.0
+RELEASE_1_0_CHECKSUM := flow/release_1_0_route.sha256
+RELEASE_1_0_THREADS := 4
+
+check-1.0:
+	$(MAKE) --no-print-directory THREADS=$(RELEASE_1_0_THREADS) $(BLOCK_DIR)/route/route.odb
+	@wanted=$$(grep -v '^#' $(RELEASE_1_0_CHECKSUM)); \
+	found=$$(sha256sum < $(BLOCK_DIR)/route/route.def | cut -d' ' -f1); \
+	if [ "$$found" = "$$wanted" ]; then \
+	  echo "PASS release 1.0          routed DEF checksum $$found"; \
+	else \
+	  echo "FAIL release 1.0          routed DEF checksum $$found, released $$wanted"; exit 1; \
+	fi
+
+record-1.0:
+	$(MAKE) --no-print-directory THREADS=$(RELEASE_1_0_THREADS) $(BLOCK_DIR)/route/route.odb
+	{ echo "# Written by make record-1.0: checksum of release 1.0's routed DEF at $(RELEASE_1_0_THREADS) threads"; \
+	  sha256sum < $(BLOCK_DIR)/route/route.def | cut -d' ' -f1; } > $(RELEASE_1_0_CHECKSUM)
+
 # Project checks on the final layout
 # OLD_FILES names built files that the checks' own makes must take as they
 # are, since make passes no -o option down.
 OLD_FILES ?=
+FINAL_CHECKS := report_clocks report_clock_gating report_vt xprop check_floorplan_final check_views
+ifeq ($(LAYOUT_VARIANT),1.2)
+FINAL_CHECKS += sram_hold check_abstract
+endif
+
 final-checks: $(BLOCK_DIR)/final/final.odb
 	status=0; \
-	for step in report_clocks report_clock_gating report_vt xprop check_floorplan_final check_views; do \
+	for step in $(FINAL_CHECKS); do \
 	  $(MAKE) --no-print-directory $(addprefix -o ,$(OLD_FILES)) $$step || status=1; \
 	done; \
 	$(MAKE) --no-print-directory $(addprefix -o ,$(OLD_FILES)) scan_shift SCAN_NETLIST=$(BLOCK_DIR)/final/final.v || status=1; \

@@ -9,7 +9,8 @@
 #   start/   the routed 1.0 database as DEF, the start of the frozen check
 #   route/   the routed 1.0 database with the ECO's cells placed and routed
 #   final/   fill, extraction, final netlist, SPEF and GDS, by flow/finish.tcl
-#   views/   the hand-off views of release 1.1, by flow/views.tcl
+#   views/   the hand-off views of release 1.1, by flow/views.tcl, kept in
+#            views/1.1/
 
 ECO_DIR := $(BUILD)/$(DESIGN_TOP)_eco
 ECO_BASE_DESIGN := design.json
@@ -88,7 +89,7 @@ ifndef ECO_LEVEL
 ECO_ROUTED := $(ECO_DIR)/route/route.odb
 ECO_CHECK_VARIABLES := ECO_LEVEL=1 BLOCK_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_DESIGN) OLD_FILES=$(ECO_ROUTED) \
   SCAN_LAYOUT=$(ECO_ROUTED) SCAN_CHAINS_LOG=$(ECO_DIR)/route/eco.log XPROP_NETLIST=$(ECO_DIR)/final/final.v \
-  POWER_REPORT=$(BUILD)/signoff/ashtarak_gme_eco/report.json
+  POWER_REPORT=$(BUILD)/signoff/ashtarak_gme_eco/report.json RELEASE_VIEWS_DIR=views/1.1
 ECO_FLOW = $(MAKE) --no-print-directory $(ECO_CHECK_VARIABLES) -o $(ECO_ROUTED)
 
 .PHONY: eco-gds eco-views eco-checks eco-release-views eco-picture

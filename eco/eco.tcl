@@ -7,7 +7,7 @@ source $::env(PATCH_CELLS)
 # Read the routed 1.0 block
 read_db $::env(START_DB)
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_mode_constraints func
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

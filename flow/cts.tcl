@@ -4,7 +4,7 @@ source flow/setup.tcl
 
 # Read placement
 read_db $build/place/place.odb
-read_constraints constraints/func.sdc
+read_mode_constraints func
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -131,11 +131,27 @@ set ::clock_tree_built 1
 set core_arrival [mean_clock_arrival core_clk $balance_corner]
 set axi_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
 set delay_location [list [expr {double([$axi_box xMax]) / $dbu + 1.0}] [expr {double([$axi_box yMin]) / $dbu}]]
+set axi_target [list -net [get_nets -of_objects [get_ports axi_clk]]]
+if {$port_buffers} {
+  set axi_buffer [$block findInst [port_buffer_name axi_clk]]
+  set axi_box [$axi_buffer getBBox]
+  set delay_location [list [expr {double([$axi_box xMax]) / $dbu + 0.5}] [expr {double([$axi_box yMin]) / $dbu}]]
+}
 set delays 0
 while {1} {
   set gap [expr {$core_arrival - [mean_clock_arrival axi_clk $balance_corner]}]
   if {$gap < $balance_tolerance} break
-  insert_buffer -buffer_cell $clock_delay_buffer -net [get_nets -of_objects [get_ports axi_clk]] \
+  if {$port_buffers} {
+    set axi_net [[[$block findInst [port_buffer_name axi_clk]] findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$axi_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set axi_target [list -load_pins [get_pins $loads]]
+  }
+  insert_buffer -buffer_cell $clock_delay_buffer {*}$axi_target \
     -location $delay_location -buffer_name clkbuf_axi_delay -net_name clknet_axi_delay
   estimate_parasitics -placement
   incr delays
@@ -149,7 +165,7 @@ detailed_placement
 # Time ports from the tree
 # The port budgets count from the mean clock arrival at the registers, which
 # the constraints find once the tree is built.
-read_constraints constraints/func.sdc
+read_mode_constraints func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

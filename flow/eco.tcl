@@ -5,7 +5,7 @@ source flow/setup.tcl
 # Read the final layout and its parasitics
 read_db $build/final/final.odb
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_mode_constraints func
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -5,7 +5,7 @@ source flow/setup.tcl
 # Read routes
 read_db $build/route/route.odb
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_mode_constraints func
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 

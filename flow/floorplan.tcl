@@ -6,7 +6,7 @@ source flow/scan.tcl
 # Read netlist
 read_verilog $build/synth/synth.v
 link_design $top
-read_constraints constraints/func.sdc
+read_mode_constraints func
 source $platform/setRC.tcl
 check_constraints
 
@@ -63,7 +63,11 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 source flow/macros.tcl
-source flow/pins.tcl
+if {$layout_variant eq "1.2"} {
+  source flow/abstract_pins.tcl
+} else {
+  source flow/pins.tcl
+}
 
 # Swap in scan flops
 swap_scan_flops
@@ -71,6 +75,11 @@ swap_scan_flops
 # Place taps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Buffer the ports at their pins
+if {$port_buffers} {
+  source flow/port_buffers.tcl
+}
 
 source flow/pdn.tcl
 

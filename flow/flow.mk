@@ -10,6 +10,13 @@ BLOCK_DIR := $(BUILD)/$(DESIGN_TOP)
 BUILD_DIR := $(abspath $(BLOCK_DIR))
 export DESIGN_TOP BUILD_DIR
 
+# Release variant of the layout scripts
+# Empty for release 1.0, 1.2 for release 1.2. It is part of every layout
+# stage's stamp.
+LAYOUT_VARIANT ?=
+LAYOUT_STAMP := $(LAYOUT_VERSION)$(if $(LAYOUT_VARIANT), variant $(LAYOUT_VARIANT))
+export LAYOUT_VARIANT
+
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 LAYOUT_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/scan.tcl tools/layout_hooks.tcl
 
@@ -44,10 +51,11 @@ $(BLOCK_DIR)/synth/synth.v: $(BLOCK_DIR)/synth/inputs.sha256
 	sed -n '/^cells\|^registers\|^area/s/^/Synthesis: /p' $(@D)/reports/results.txt
 
 # Floorplan, scan flops, taps and power grid
-FLOORPLAN_INPUTS := $(BLOCK_DIR)/synth/synth.v $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(CONSTRAINTS)
+FLOORPLAN_INPUTS := $(BLOCK_DIR)/synth/synth.v $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+  flow/port_buffers.tcl flow/abstract_pins.tcl $(if $(LAYOUT_VARIANT),views/1.1/$(DESIGN_TOP).lef) $(CONSTRAINTS)
 
 $(BLOCK_DIR)/floorplan/inputs.sha256: $(BLOCK_DIR)/synth/synth.v FORCE
-	$(call stamp,$(LAYOUT_VERSION),$(FLOORPLAN_INPUTS))
+	$(call stamp,$(LAYOUT_STAMP),$(FLOORPLAN_INPUTS))
 
 $(BLOCK_DIR)/floorplan/floorplan.odb: $(BLOCK_DIR)/floorplan/inputs.sha256
 	$(call lay_out,flow/floorplan.tcl,$(@D)/floorplan.log) \
@@ -58,7 +66,7 @@ $(BLOCK_DIR)/floorplan/floorplan.odb: $(BLOCK_DIR)/floorplan/inputs.sha256
 PLACE_INPUTS := $(BLOCK_DIR)/floorplan/floorplan.odb $(LAYOUT_SCRIPTS) flow/place.tcl $(CONSTRAINTS)
 
 $(BLOCK_DIR)/place/inputs.sha256: $(BLOCK_DIR)/floorplan/floorplan.odb FORCE
-	$(call stamp,$(LAYOUT_VERSION),$(PLACE_INPUTS))
+	$(call stamp,$(LAYOUT_STAMP),$(PLACE_INPUTS))
 
 $(BLOCK_DIR)/place/place.odb: $(BLOCK_DIR)/place/inputs.sha256
 	$(call lay_out,flow/place.tcl,$(@D)/place.log) \
@@ -73,10 +81,10 @@ stall_slack: $(BLOCK_DIR)/place/place.odb
 	grep -h "^Stall slack:" $(BLOCK_DIR)/place/stall_slack.log
 
 # Floorplan and scan targets of the placed and the final block
-# $(call check_floorplan,DATABASE,LOG)
+# $(call check_floorplan,DATABASE,LOG[,SPEF])
 .PHONY: check_floorplan check_floorplan_final
 define check_floorplan
-	LAYOUT_DB=$(abspath $(1)) $(call lay_out,scripts/check_floorplan.tcl,$(2)) \
+	LAYOUT_DB=$(abspath $(1)) SPEF_FILE=$(if $(3),$(abspath $(3))) $(call lay_out,scripts/check_floorplan.tcl,$(2)) \
 	  || { grep -h "^PASS\|^FAIL\|^NOTE\|rror" $(2); exit 1; }
 	grep -h "^PASS\|^FAIL\|^NOTE" $(2)
 endef
@@ -108,7 +116,7 @@ views: $(addprefix $(BLOCK_DIR)/views/$(DESIGN_TOP),.lef _SS.lib _FF.lib .v .spe
 CTS_INPUTS := $(BLOCK_DIR)/place/place.odb $(LAYOUT_SCRIPTS) flow/cts.tcl $(CONSTRAINTS)
 
 $(BLOCK_DIR)/cts/inputs.sha256: $(BLOCK_DIR)/place/place.odb FORCE
-	$(call stamp,$(LAYOUT_VERSION),$(CTS_INPUTS))
+	$(call stamp,$(LAYOUT_STAMP),$(CTS_INPUTS))
 
 $(BLOCK_DIR)/cts/cts.odb: $(BLOCK_DIR)/cts/inputs.sha256
 	$(call lay_out,flow/cts.tcl,$(@D)/cts.log) \
@@ -119,7 +127,7 @@ $(BLOCK_DIR)/cts/cts.odb: $(BLOCK_DIR)/cts/inputs.sha256
 ROUTE_INPUTS := $(BLOCK_DIR)/cts/cts.odb $(LAYOUT_SCRIPTS) flow/route.tcl $(CONSTRAINTS)
 
 $(BLOCK_DIR)/route/inputs.sha256: $(BLOCK_DIR)/cts/cts.odb FORCE
-	$(call stamp,$(LAYOUT_VERSION),$(ROUTE_INPUTS))
+	$(call stamp,$(LAYOUT_STAMP),$(ROUTE_INPUTS))
 
 $(BLOCK_DIR)/route/route.odb: $(BLOCK_DIR)/route/inputs.sha256
 	$(call lay_out,flow/route.tcl,$(@D)/route.log) \
@@ -131,7 +139,7 @@ FINISH_INPUTS := $(BLOCK_DIR)/route/route.odb $(LAYOUT_SCRIPTS) flow/finish.tcl 
 FINAL_FILES := $(addprefix $(BLOCK_DIR)/final/final,.odb .def .v .spef .sdc)
 
 $(BLOCK_DIR)/final/inputs.sha256: $(BLOCK_DIR)/route/route.odb FORCE
-	$(call stamp,$(LAYOUT_VERSION),$(FINISH_INPUTS))
+	$(call stamp,$(LAYOUT_STAMP),$(FINISH_INPUTS))
 
 $(FINAL_FILES) &: $(BLOCK_DIR)/final/inputs.sha256
 	$(call lay_out,flow/finish.tcl,$(BLOCK_DIR)/final/finish.log) \
@@ -161,13 +169,13 @@ $(BLOCK_DIR)/final/final.gds: $(BLOCK_DIR)/final/gds.sha256
 # because the abstract frees the declared notch whatever the layout leaves
 # in it. Each Liberty view comes from a session with its corner alone, and
 # each mode's constraints from a session of their own.
-$(BLOCK_DIR)/final/floorplan.passed: $(BLOCK_DIR)/final/final.odb scripts/check_floorplan.tcl $(LAYOUT_SCRIPTS)
+$(BLOCK_DIR)/final/floorplan.passed: $(BLOCK_DIR)/final/final.odb $(BLOCK_DIR)/final/final.spef scripts/check_floorplan.tcl $(LAYOUT_SCRIPTS)
 	rm -f $@
-	$(call check_floorplan,$<,$(@D)/check_floorplan.log)
+	$(call check_floorplan,$<,$(@D)/check_floorplan.log,$(BLOCK_DIR)/final/final.spef)
 	touch $@
 
 $(BLOCK_DIR)/views/inputs.sha256: $(BLOCK_DIR)/final/final.odb $(BLOCK_DIR)/final/floorplan.passed FORCE
-	$(call stamp,$(LAYOUT_VERSION),$(BLOCK_DIR)/final/final.odb $(BLOCK_DIR)/final/final.spef $(LAYOUT_SCRIPTS) flow/views.tcl flow/views_sdc.tcl $(CONSTRAINTS))
+	$(call stamp,$(LAYOUT_STAMP),$(BLOCK_DIR)/final/final.odb $(BLOCK_DIR)/final/final.spef $(LAYOUT_SCRIPTS) flow/views.tcl flow/views_sdc.tcl $(CONSTRAINTS))
 
 $(BLOCK_DIR)/views/$(DESIGN_TOP)_SS.lib $(BLOCK_DIR)/views/$(DESIGN_TOP).lef &: $(BLOCK_DIR)/views/inputs.sha256
 	VIEW_CORNER=slow $(call lay_out,flow/views.tcl,$(@D)/views_slow.log) \
@@ -191,12 +199,13 @@ $(BLOCK_DIR)/views/$(DESIGN_TOP).%: $(BLOCK_DIR)/final/final.% $(BLOCK_DIR)/view
 # The abstract and the timing views are committed under views/, where the
 # sign-off's rebuilt check compares them with the ones just built.
 RELEASE_VIEWS := $(addprefix $(DESIGN_TOP),.lef _SS.lib _FF.lib)
+RELEASE_VIEWS_DIR ?= views
 
 .PHONY: release-views
 release-views: $(addprefix $(BLOCK_DIR)/views/,$(RELEASE_VIEWS))
-	mkdir -p views
-	cp $^ views/
-	@echo "Views: copied $(RELEASE_VIEWS) into views/"
+	mkdir -p $(RELEASE_VIEWS_DIR)
+	cp $^ $(RELEASE_VIEWS_DIR)/
+	@echo "Views: copied $(RELEASE_VIEWS) into $(RELEASE_VIEWS_DIR)/"
 
 # Views as the chip reads them
 # Each corner is timed twice: the block from its routed database, and a

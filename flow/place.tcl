@@ -5,7 +5,7 @@ source flow/scan.tcl
 
 # Read floorplan
 read_db $build/floorplan/floorplan.odb
-read_constraints constraints/func.sdc
+read_mode_constraints func
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -17,7 +17,10 @@ global_placement -timing_driven -routability_driven -density $place_density \
 stitch_scan_chains $scan_chains $scan_band_height $synchronizer_first_stage
 
 # Buffer the ports
-buffer_ports
+# Release 1.2's port buffers are in place since the floorplan.
+if {!$port_buffers} {
+  buffer_ports
+}
 
 # Repair slew, load and fanout
 # scan_en is held by case analysis, and its buffer tree is repaired too.

@@ -116,6 +116,10 @@ proc stitch_scan_chains {chains band_height first_stage_pattern} {
       # Join scan_in and the flops
       set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
       set previous [$scan_in getNet]
+      set port_buffer [$block findInst [port_buffer_name "scan_in\[$chain_index\]"]]
+      if {$port_buffer ne "NULL"} {
+        set previous [[$port_buffer findITerm Y] getNet]
+      }
       if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block "scan_in\[$chain_index\]"]
         $scan_in connect $previous
@@ -142,9 +146,14 @@ proc stitch_scan_chains {chains band_height first_stage_pattern} {
       if {$buffer eq ""} {
         error "scan_out\[$chain_index\] is not driven by a port buffer"
       }
+      set held [$buffer isDoNotTouch]
+      $buffer setDoNotTouch 0
       [$buffer findITerm A] connect $previous
-      $buffer setLocation {*}[[lindex $chain end] getLocation]
-      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch $held
+      if {[$buffer getPlacementStatus] ne "FIRM"} {
+        $buffer setLocation {*}[[lindex $chain end] getLocation]
+        $buffer setPlacementStatus PLACED
+      }
 
       puts "Scan chain $chain_index: $clock, [llength $chain] flops, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
       incr chain_index

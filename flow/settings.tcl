@@ -5,6 +5,23 @@ set top $::env(DESIGN_TOP)
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 
+# Release variant
+# Release 1.0 leaves LAYOUT_VARIANT empty. Release 1.2 buffers every port at
+# its pin and adds the SRAM hold margin.
+set layout_variant [expr {[info exists ::env(LAYOUT_VARIANT)] ? $::env(LAYOUT_VARIANT) : ""}]
+if {$layout_variant ni {"" 1.2}} {
+  error "unknown layout variant '$layout_variant'"
+}
+set port_buffers [expr {$layout_variant eq "1.2"}]
+
+# Constraints by mode
+# The SRAM hold margin is a file of its own, read after the mode's file.
+set mode_constraints {func constraints/func.sdc shift constraints/shift.sdc}
+if {$layout_variant eq "1.2"} {
+  dict append mode_constraints func " constraints/sram_hold.sdc"
+  dict append mode_constraints shift " constraints/sram_hold.sdc"
+}
+
 # Kit views
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {L R SL} { subst {$platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef} }]
@@ -38,8 +55,10 @@ set left_keepout 12.0
 set bank_pair_gap 4.32
 
 # Pins
+# Release 1.2 takes every pin from release 1.1's abstract.
 set pin_layer_left M4
 set pin_layer_bottom M5
+set frozen_abstract views/1.1/ashtarak_gme.lef
 
 # Power grid
 set rail_width 0.018
@@ -61,6 +80,15 @@ set sram_strap_pitch 2.16
 # Taps
 set tap_distance 25
 
+# Port buffers
+# Each port's buffer sits in the rows next to its pin, within the distance
+# that keeps the pin at 3.0 fF.
+set port_buffer_cell BUFx4_ASAP7_75t_L
+set port_buffer_distance 5.0
+set port_buffer_row_search 6
+set unread_inputs {axi_awaddr[0] axi_awaddr[1] axi_araddr[0] axi_araddr[1]
+  axi_wdata[26] axi_wdata[27] axi_wdata[28] axi_wdata[29] axi_wdata[30] axi_wdata[31]}
+
 # Routing layers
 # M1 carries the cell pins and rails, so signal routes start on M2.
 set signal_layers M2-M7
@@ -70,8 +98,19 @@ set clock_layers M4-M7
 # Cells in congested areas are swollen until the routes there need at most
 # nine tenths of the tracks. The filter pairs fill the waist of the L, and at
 # the placer's default of the full share global routing overflowed there.
+# Release 1.2, with its port buffers and the REJECTS counter, overflowed one
+# gcell edge in the waist at nine tenths, and routes clean at 85%.
 set place_density 0.62
-set routability_target 0.9
+set routability_target [expr {$layout_variant eq "1.2" ? 0.85 : 0.9}]
+
+# Pin-dense cells
+# The AND-OR gates with eight or nine inputs crowd M2 with pins. In release
+# 1.2 the ring slots' OA332 gates left an M2 gcell edge over capacity at
+# global route, so there they keep one free site on each side.
+set padded_cells {}
+if {$layout_variant eq "1.2"} {
+  set padded_cells {*332x*_ASAP7_75t_* *333x*_ASAP7_75t_*}
+}
 
 # Scan chains
 # A chain may not end on the first stage of a reset synchronizer.
@@ -95,8 +134,10 @@ set balance_tolerance 4
 
 # Timing repair
 # Every SRAM input asks 50 ps of hold in its own view; the margin comes on
-# top of that and of every other hold check.
-set setup_margin 10
+# top of that and of every other hold check. In release 1.2 the filter
+# pairs' adder rows came out of global routing at +35 ps with a 10 ps setup
+# margin, against +93 ps in release 1.0, so its repair works to 80 ps.
+set setup_margin [expr {$layout_variant eq "1.2" ? 80 : 10}]
 set hold_margin 10
 set route_hold_margin 5
 set slew_margin 10

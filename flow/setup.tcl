@@ -33,6 +33,9 @@ foreach {corner tag} $corner_tags {
 }
 
 set_dont_use $dont_use_cells
+if {[llength $padded_cells]} {
+  set_placement_padding -masters [get_lib_cells $padded_cells] -left 1 -right 1
+}
 
 # Read constraints, failing on a query that matches nothing
 # Each name or pattern of a query is looked up on its own, so one that
@@ -71,6 +74,37 @@ proc read_constraints {sdc} {
   if {$failed} {
     error "$sdc: $message"
   }
+}
+
+# Read every constraints file of a mode
+proc read_mode_constraints {mode} {
+  global mode_constraints
+  foreach sdc [dict get $mode_constraints $mode] {
+    read_constraints $sdc
+  }
+}
+
+# Name a port's buffer
+proc port_buffer_name {port} {
+  return "portbuf_[string map {[ _ ] {}} $port]"
+}
+
+# Tell whether a clock port's tree is built
+# Before the tree the port, or its port buffer, drives the registers
+# themselves.
+proc clock_tree_found {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set port_buffer [$block findInst [port_buffer_name $port]]
+  if {$port_buffer ne "NULL"} {
+    set net [[$port_buffer findITerm Y] getNet]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^(BUF|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Fail on open timing

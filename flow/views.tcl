@@ -15,7 +15,7 @@ read_spef $build/final/final.spef
 rename set_driving_cell kept_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_mode_constraints func
 set_propagated_clock [all_clocks]
 rename set_driving_cell {}
 rename kept_set_driving_cell set_driving_cell

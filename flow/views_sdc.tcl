@@ -2,7 +2,6 @@
 
 source flow/setup.tcl
 set mode $::env(VIEW_MODE)
-set sdc constraints/$mode.sdc
 set sdc_file $build/views/${top}_$mode.sdc
 
 # Read the final layout at both corners
@@ -13,7 +12,7 @@ foreach corner $corner_names {
   read_spef -corner $corner $build/final/final.spef
 }
 set ::clock_tree_built 1
-read_constraints $sdc
+read_mode_constraints $mode
 set_propagated_clock [all_clocks]
 foreach corner $corner_names {
   read_spef -corner $corner $build/final/final.spef
@@ -58,7 +57,10 @@ proc copy_constraints {file} {
   return $copied
 }
 set references {}
-set lines [copy_constraints $sdc]
+set lines {}
+foreach sdc [dict get $mode_constraints $mode] {
+  lappend lines {*}[copy_constraints $sdc]
+}
 
 # Write the constraints view
 set channel [open $sdc_file w]

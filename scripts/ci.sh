@@ -6,16 +6,17 @@ cd "$(dirname "$0")/.."
 
 steps=(
   "model-check"
+  "check-1.0"
   "eco-unit"
   "signoff-function"
-  "place"
-  "scan_shift"
-  "xprop"
-  "equiv"
-  "early"
-  "check_floorplan"
-  "stall_slack"
-  "crossing_slack"
+  "r12-place"
+  "r12-scan_shift"
+  "r12-xprop"
+  "r12-equiv"
+  "r12-early"
+  "r12-check_floorplan"
+  "r12-stall_slack"
+  "r12-crossing_slack"
 )
 
 passed=0

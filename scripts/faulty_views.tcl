@@ -31,7 +31,7 @@ if {$fault ne "drivers"} {
   proc set_driving_cell {args} {}
 }
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_mode_constraints func
 set_propagated_clock [all_clocks]
 if {$fault ne "drivers"} {
   rename set_driving_cell {}

@@ -9,7 +9,7 @@ set layout $::env(LAYOUT_DB)
 puts "Clocks: reading $layout"
 read_db $layout
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_mode_constraints func
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 if {[info exists ::env(SPEF_FILE)]} {

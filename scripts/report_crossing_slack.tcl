@@ -15,19 +15,15 @@ if {[file extension $layout] eq ".def"} {
 source $platform/setRC.tcl
 
 # Time the clock trees where they exist
-set tree_built 0
-foreach iterm [[[[ord::get_db_block] findBTerm core_clk] getNet] getITerms] {
-  if {[regexp {^(BUF|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
-    set tree_built 1
-  }
-}
+set tree_built [clock_tree_found core_clk]
+
 # Read the constraints for the stage
 # After the tree the port budgets count from the mean clock arrival, which the
 # constraints take from the tree only when they are told it is built.
 if {$tree_built} {
   set ::clock_tree_built 1
 }
-read_constraints constraints/func.sdc
+read_mode_constraints func
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 } else {

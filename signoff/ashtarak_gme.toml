@@ -3,6 +3,11 @@
 include = "signoff/ashtarak_gme.limits.toml"
 design = "design.json"
 
+# Time-outs
+# The eleven bench runs take 26 to 36 s together on a loaded machine, close
+# to the bench's 40 s, so every time-out is doubled.
+patience = 2
+
 # Build folder, for a run on another build: -D build=FOLDER
 [vars]
 build = "build"

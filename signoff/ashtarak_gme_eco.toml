@@ -8,6 +8,11 @@ include = "signoff/ashtarak_gme.limits.toml"
 name = "ashtarak_gme_eco"
 design = "$build/ashtarak_gme_eco/src/design.json"
 
+# Time-outs
+# The eleven bench runs take 26 to 36 s together on a loaded machine, close
+# to the bench's 40 s, so every time-out is doubled.
+patience = 2
+
 # Build folder, for a run on another build: -D build=FOLDER
 [vars]
 build = "build"
@@ -34,15 +39,15 @@ sdc = ["constraints/shift.sdc"]
 
 # Hand-off views of release 1.1, made by make eco-views and copied by make eco-release-views
 [[rebuilt]]
-committed = "views/ashtarak_gme.lef"
+committed = "views/1.1/ashtarak_gme.lef"
 built = "$build/ashtarak_gme_eco/views/ashtarak_gme.lef"
 
 [[rebuilt]]
-committed = "views/ashtarak_gme_SS.lib"
+committed = "views/1.1/ashtarak_gme_SS.lib"
 built = "$build/ashtarak_gme_eco/views/ashtarak_gme_SS.lib"
 
 [[rebuilt]]
-committed = "views/ashtarak_gme_FF.lib"
+committed = "views/1.1/ashtarak_gme_FF.lib"
 built = "$build/ashtarak_gme_eco/views/ashtarak_gme_FF.lib"
 
 # Memories
