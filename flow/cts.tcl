@@ -86,29 +86,40 @@ proc ungated_leaf_buffers {port} {
 # Each SRAM gets a buffer of its own beside its clock pin, in the pin
 # channel, fed from the branch one level above the nearest register leaf, so
 # that it takes the place of a leaf buffer and is clocked as the registers
-# around it are.
+# around it are. A branch takes at most two SRAMs, because in release 1.2 a
+# third SRAM's buffer and wire on one branch made its leaves the latest of
+# the tree.
 set leaf_buffers [ungated_leaf_buffers core_clk]
+set srams_on_feed {}
 foreach pin $sram_pins {
   set sram [$pin getInst]
   lassign [$pin getAvgXY] found x y
-  set nearest ""
+  set candidates {}
   foreach buffer $leaf_buffers {
     lassign [$buffer getLocation] buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $buffer
-      set nearest_distance $distance
+    lappend candidates [list [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}] $buffer]
+  }
+  set feed ""
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set nearest [lindex $candidate 1]
+    set branch [[$nearest findITerm A] getNet]
+    foreach iterm [$branch getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set branch_buffer [$iterm getInst]
+        set feed [[$branch_buffer findITerm A] getNet]
+      }
+    }
+    if {![dict exists $srams_on_feed [$feed getName]] || [dict get $srams_on_feed [$feed getName]] < 2} {
+      break
     }
   }
-  set branch [[$nearest findITerm A] getNet]
-  foreach iterm [$branch getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set feed [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
+  dict incr srams_on_feed [$feed getName]
   $pin connect $feed
 
   # Place the buffer in the channel that the pins face
+  # In release 1.2 it sits beside the branch buffer instead, so that the wire
+  # to the SRAM hangs on its own output and not on the branch above the
+  # leaves, which it made the latest of the tree.
   set box [$sram getBBox]
   set center [expr {([$box xMin] + [$box xMax]) / 2}]
   if {$x > $center} {
@@ -117,6 +128,11 @@ foreach pin $sram_pins {
     set buffer_x [expr {double([$box xMin]) / $dbu - $macro_halo - 1.0}]
   }
   set buffer_y [expr {min(double($y) / $dbu, double([[$block getCoreArea] yMax]) / $dbu - 1.0)}]
+  if {$sram_buffer_at_branch} {
+    lassign [$branch_buffer getLocation] branch_x branch_y
+    set buffer_x [expr {double($branch_x) / $dbu + 0.5}]
+    set buffer_y [expr {double($branch_y) / $dbu}]
+  }
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$sram getName]/clk] \
     -location [list $buffer_x $buffer_y] -buffer_name clkbuf_sram -net_name clknet_sram
   puts [format "Clock tree: %s clocked from %s, one level above %s" [$sram getName] [$feed getName] [$nearest getName]]

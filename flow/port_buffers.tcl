@@ -133,7 +133,8 @@ proc pin_place {bterm} {
 # Buffer every port but the unread inputs
 # An input's loads move behind its buffer. An output keeps a buffer of its
 # own that drives nothing else, or gets a new one between its driver and the
-# port. Scan inputs have no load until the chains are stitched.
+# port. Every port stays on the net of its own name, which the netlist writer
+# joins to the port. Scan inputs have no load until the chains are stitched.
 set inputs 0
 set outputs 0
 set unread {}
@@ -187,13 +188,14 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
       $buffer swapMaster $buffer_master
       incr reused
     } else {
-      set outer [odb::dbNet_create $block ${buffer_name}_out]
-      $bterm disconnect
-      $bterm connect $outer
+      set inner [odb::dbNet_create $block ${buffer_name}_in]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
       set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $outer
-      set net $outer
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
     }
     set port_pin [$buffer findITerm Y]
     incr outputs

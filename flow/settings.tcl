@@ -99,8 +99,9 @@ set clock_layers M4-M7
 # nine tenths of the tracks. The filter pairs fill the waist of the L, and at
 # the placer's default of the full share global routing overflowed there.
 # Release 1.2, with its port buffers and the REJECTS counter, overflowed one
-# gcell edge in the waist at nine tenths, and routes clean at 85%.
-set place_density 0.62
+# gcell edge in the waist at nine tenths and a density of 0.62, and routes
+# clean at 85% and 0.60.
+set place_density [expr {$layout_variant eq "1.2" ? 0.60 : 0.62}]
 set routability_target [expr {$layout_variant eq "1.2" ? 0.85 : 0.9}]
 
 # Pin-dense cells
@@ -128,6 +129,7 @@ set clock_cluster_size 16
 set clock_cluster_diameter 20
 set clock_max_slew 55
 set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_buffer_at_branch [expr {$layout_variant eq "1.2"}]
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set balance_corner fast
 set balance_tolerance 4
@@ -136,8 +138,12 @@ set balance_tolerance 4
 # Every SRAM input asks 50 ps of hold in its own view; the margin comes on
 # top of that and of every other hold check. In release 1.2 the filter
 # pairs' adder rows came out of global routing at +35 ps with a 10 ps setup
-# margin, against +93 ps in release 1.0, so its repair works to 80 ps.
+# margin, against +93 ps in release 1.0, so its repair after the tree works
+# to 80 ps. On global routes it works to 40 ps: at 80 ps it resized 7,558
+# cells there and overflowed three gcell edges, and at 10 ps the final
+# report read +56.6 ps.
 set setup_margin [expr {$layout_variant eq "1.2" ? 80 : 10}]
+set route_setup_margin [expr {$layout_variant eq "1.2" ? 40 : 10}]
 set hold_margin 10
 set route_hold_margin 5
 set slew_margin 10
