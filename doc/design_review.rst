@@ -10,7 +10,10 @@ DR-19 from the first sign-off of the layout. Rows DR-20 to DR-26 come from an
 independent review of the release 1.1 ECO plan (the specification's Release
 1.1 change section), which was written and reviewed alongside the first ECO
 trials rather than before them, and DR-27 and DR-28 from the first ECO
-layouts.
+layouts. Rows DR-29 to DR-38 come from an independent review of the release
+1.2 plan (the specification's Release 1.2 plan section), made before the
+first 1.2 layout was judged, and DR-39 to DR-42 from the first 1.2 layouts
+and the first sign-off attempt.
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +260,116 @@ layouts.
      - The ECO repairs the new cells with a 150 ps margin, which restructures
        the chain as the flow's repair did counter 3's.
      - ECO log (new paths) and sign-off slack check, run e3
+   * - DR-29
+     - A hold uncertainty set on the SRAM clock pins replaces the clock's
+       whole uncertainty at those pins, so the SRAM inputs would be timed
+       for setup with 0 ps in place of 30 ps. The sign-off's constraints
+       check reads the least value of each kind and cannot see it.
+     - serious
+     - The SRAM margin file sets the 30 ps setup uncertainty on the same
+       pins again, with the reason beside it.
+     - SRAM hold script (as constrained against 8 ps) and the sign-off slack
+       check, run g2
+   * - DR-30
+     - Filling the lowest row first cannot keep the bottom-edge buffers
+       within the distance figure: 205 res_data pins share 20 um of edge
+       and their buffers need 77 um of row.
+     - serious
+     - Each buffer takes the free site nearest to its pin over the pin's row
+       and up to six rows on either side.
+     - floorplan check, worst distance 3.8 um, runs g1 and g2
+   * - DR-31
+     - The pin placer follows the netlist, and on release 1.1's netlist it
+       moves most pins, which only [frozen] would find at the end of a whole
+       run.
+     - moderate
+     - Release 1.2 takes every pin from the committed 1.1 abstract. The
+       first 1.2 floorplan, placed by the pin placer, had moved 561 of 757
+       pins.
+     - [frozen] pins and pin order, abstract comparison, run g2
+   * - DR-32
+     - Once the 1.2 views are committed, [[rebuilt]] compares the 1.2
+       abstract with itself, so nothing holds it to release 1.1's.
+     - moderate
+     - A project check compares the built abstract with views/1.1 byte for
+       byte, and fails on a copy with one rectangle moved.
+     - abstract check in the final checks, run g2
+   * - DR-33
+     - A port net that joins more than the port and its buffer (an output
+       driver that also feeds logic, a scan_in joined to the first flop)
+       would pass a check of buffer count alone.
+     - moderate
+     - The floorplan check requires each port net to join exactly the port
+       and the buffer's A or Y pin. No fault was planted in a 1.2 database;
+       the 1.1 layout fails on it (scan_en's net has three cell pins).
+     - floorplan check on the 1.1 and 1.2 layouts
+   * - DR-34
+     - With a 0.5 ps bound the view check has little room: release 1.1's
+       views read core_rst_n to its synchronizers 0.33 ps optimistic.
+     - moderate
+     - The bound stays at 0.5 ps, with no pessimism added to the views. On
+       the 1.2 views every gap lies between -0.72 and +0.06 ps.
+     - view check, run g2
+   * - DR-35
+     - Exempting inputs without loads would also exempt every scan_in
+       before stitching, and any input that lost its loads by a fault.
+     - moderate
+     - The ten unread inputs are listed in the layout settings. The
+       floorplan stage stops on a listed input with loads or an unlisted one
+       without, and buffers scan_in ahead of stitching. No disconnected
+       input was planted.
+     - floorplan log and floorplan check, run g2
+   * - DR-36
+     - Run on the 1.1 layout, the floorplan check could fail on the missing
+       buffers alone and leave the distance and capacitance limbs unshown.
+     - minor
+     - The check reports every limb for every group before it fails. On the
+       1.1 layout all three fail (fill_data 87 um and 19.98 fF).
+     - floorplan check on the 1.1 layout, record g1
+   * - DR-37
+     - The layout scripts gain 1.2 branches, and nothing held release 1.0
+       unchanged before the release runs.
+     - minor
+     - The landing checks rebuild release 1.0 to its routed DEF and compare
+       its checksum with the released layout's, and fail on a wrong one.
+     - check-1.0 in the landing checks
+   * - DR-38
+     - BUFx4's input capacitance at SS is 0.53 fF, not the typical 0.56 fF.
+     - minor
+     - Corrected. The distance figure now rests on the largest wire per
+       micron read from the 1.1 layout.
+     - specification
+   * - DR-39
+     - With the 1.1 pins and the port buffers, global routing left one gcell
+       edge over capacity in the waist of the L, among the ring slots'
+       OA332 gates.
+     - moderate
+     - Release 1.2 places at a density of 0.60 with a routability target of
+       85%, and keeps a free site beside each eight- and nine-input AND-OR
+       gate.
+     - route log, 0 edges over capacity, runs g1 and g2
+   * - DR-40
+     - The same layouts came out of global routing at +35 ps of setup at
+       SS, 58 ps below release 1.0, on the filter pairs' adder rows.
+     - moderate
+     - Release 1.2 repairs setup to 80 ps after the tree and to 40 ps on
+       global routes (80 ps there overflowed three gcell edges).
+     - sign-off slack check, run g2
+   * - DR-41
+     - The first sign-off attempt of release 1.2 failed its structure check
+       with 321 combinational loops and fighting drivers: each new output
+       buffer drove a new net while the old net kept the port's name, and
+       the netlist joins a port to the net of its name.
+     - serious
+     - The driver and internal loads move to a new net, and the port keeps
+       its own.
+     - sign-off structure check, run g2
+   * - DR-42
+     - In the layout after that fix, the registers below the branches that
+       carried SRAM clock buffers came 48.6 ps after the earliest at SS
+       (limit 40 ps), because each buffer sat in its SRAM's pin channel and
+       its wire loaded the branch.
+     - moderate
+     - The SRAM clock buffer sits beside the branch buffer, and a branch
+       takes at most two SRAMs. Release 1.0 keeps its own placement of them.
+     - clock report, 38.3 ps at SS, run g2

@@ -13,19 +13,22 @@ registers and transfer rules are given in the interface specification
 (Ashtarak-GME interface), and the design behind them in the Ashtarak-GME
 specification.
 
-These notes describe release 1.1, which adds the REJECTS register and the
-ID's revision 02 (Ashtarak-GME interface, section Registers) as a functional
-ECO on the routed layout of release 1.0. The outline, pins, power grid,
-abstract and every placed cell of release 1.0 are unchanged, so a chip that
-was built around release 1.0 takes release 1.1 by exchanging the GDS,
-netlist, parasitics and timing views. Measured figures in these notes come
-from the release 1.1 sign-off run e3 (see Sign-off status).
+These notes describe release 1.2. It has the function and registers of
+release 1.1 (the REJECTS register and the ID's revision 02, Ashtarak-GME
+interface, section Registers), laid out again with a buffer beside every
+port's pin and a wider hold margin at the SRAM inputs. The outline, the pins,
+the power grid and the abstract are those of releases 1.0 and 1.1, so a chip
+that was built around either takes release 1.2 by exchanging the GDS,
+netlist, parasitics and timing views. Every cell is placed anew. Measured
+figures in these notes come from the release 1.2 sign-off run g2 (see
+Sign-off status).
 
 Hand-off views
 ==============
 
 The block is handed off as the views below, all built from the signed-off
-routed layout. ``make eco-views`` writes release 1.1's into
+routed layout. ``make r12-views`` writes release 1.2's into
+``build/ashtarak_gme_r12/views/``, ``make eco-views`` release 1.1's into
 ``build/ashtarak_gme_eco/views/`` and ``make views`` release 1.0's into
 ``build/ashtarak_gme/views/`` (``BUILD=FOLDER`` moves the build folder). Each
 view is rebuilt only when the content of its inputs changes.
@@ -69,12 +72,15 @@ view is rebuilt only when the content of its inputs changes.
 
 The first line of the abstract and of each timing view names the make target
 that wrote it. The abstract and the two timing views are also kept in the
-repository, release 1.1's under ``views/`` and release 1.0's under
-``views/1.0/``. ``make eco-release-views`` and ``make release-views-1.0`` copy
-the built ones there, and the sign-off's rebuilt check fails when a kept view
-differs from the one just built (Liberty figures may differ by 1% or 0.5 ps).
-Release 1.1's abstract is identical to release 1.0's. The layout,
-netlist, parasitics and constraints are not kept.
+repository, release 1.2's under ``views/``, release 1.1's under
+``views/1.1/`` and release 1.0's under ``views/1.0/``. ``make
+r12-release-views``, ``make eco-release-views`` and ``make
+release-views-1.0`` copy the built ones there, and the sign-off's rebuilt
+check fails when a kept view differs from the one just built (Liberty
+figures may differ by 1% or 0.5 ps). The abstract of every release is the
+same file, and ``make r12-check_abstract`` compares release 1.2's with
+release 1.1's byte for byte. The layout, netlist, parasitics and constraints
+are not kept.
 
 ``make views`` first runs the floorplan check on the final layout and makes
 no view from a layout that fails it, because the abstract frees the declared
@@ -197,6 +203,60 @@ ports and their functions (Ashtarak-GME interface, section Ports).
 The abstract marks core_clk and axi_clk as clock pins (USE CLOCK), and VDD
 and VSS as supply pins on M9.
 
+Port buffers
+------------
+
+Every port that the block uses has one BUFx4_ASAP7_75t_L beside its pin, in
+the rows next to it, placed FIXED. An input pin drives only that buffer's
+input, and an output pin is driven only by that buffer's output. This holds
+for the clocks, the resets, scan_en and the scan chains' ports too. The ten
+inputs that the register map leaves unread (axi_awaddr and axi_araddr bits 0
+and 1, axi_wdata bits 26 to 31) drive nothing. Each buffer lies at most
+5.0 um from the centre of its pin, so each input pin's capacitance is the
+buffer's input and a short wire, and it is the same in the timing views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 26 26
+
+   * - Input group
+     - Farthest buffer
+     - Largest pin capacitance, SS
+     - Largest pin capacitance, FF
+   * - core_clk, axi_clk
+     - 2.39 um
+     - 0.80 fF (core_clk)
+     - 0.88 fF
+   * - core_rst_n, axi_rst_n
+     - 2.36 um
+     - 0.83 fF (core_rst_n)
+     - 0.91 fF
+   * - Fill inputs
+     - 3.31 um
+     - 1.06 fF (fill_data[27])
+     - 1.13 fF
+   * - Candidate inputs
+     - 3.58 um
+     - 1.05 fF (cand_params[53])
+     - 1.13 fF
+   * - res_ready
+     - 3.13 um
+     - 0.87 fF
+     - 0.95 fF
+   * - AXI4-Lite inputs
+     - 3.63 um
+     - 1.13 fF (axi_wdata[1])
+     - 1.21 fF
+   * - scan_en, scan_in
+     - 3.05 um
+     - 0.91 fF (scan_in[6])
+     - 0.99 fF
+
+In release 1.1 the first buffer of a pin could sit far from it, and fill_data
+pins read up to 19.98 fF at FF, scan_en 10.48 fF and res_ready 5.61 fF. Size
+your drivers for 3.0 fF, the limit that the floorplan check holds every
+input pin to. The output buffers drive the 5 fF load of the port budgets.
+
 Power
 =====
 
@@ -242,11 +302,11 @@ fewer straps raises the block's own drop above the measured figure.
    * - Figure (TT, sustained workload)
      - Measured
    * - Static IR drop, VDD
-     - 1.57% (11.0 mV), limit 2%, worst under the notch
+     - 1.37% (9.59 mV), limit 2%, worst under the notch
    * - Static IR drop, VSS
-     - 1.63% (11.4 mV), limit 2%, worst in a reference bank channel
+     - 1.58% (11.1 mV), limit 2%, worst under the notch
    * - Power
-     - 62.37 mW, of which 35.13 mW in the SRAMs and 5.58 mW in the clock
+     - 62.81 mW, of which 35.14 mW in the SRAMs and 5.74 mW in the clock
        network
 
 The SRAM power and therefore the IR drop are estimates, because the SRAM has
@@ -269,8 +329,9 @@ to the skew of every crossing path. Data crosses in both directions, so a
 difference of either sign costs hold on the paths into the later clock and
 setup on the paths into the earlier one. The block's constraints carry 20 ps
 of extra uncertainty between the two clocks in both directions. The tightest crossing
-is hold at FF, which leaves 20.3 ps with those 20 ps counted, on the path
-from REJECTS into the AXI read data (18.0 ps on another path in release 1.0).
+is hold at FF, which leaves 23.4 ps with those 20 ps counted, on the path
+from STALLS bit 7 into the AXI read data (20.3 ps in release 1.1 and 18.0 ps
+in release 1.0, on other paths).
 
 Balance the two pins to each other, not the registers behind them. The
 difference between the block's own trees is already timed inside the block.
@@ -287,17 +348,21 @@ sinks.
      - FF
      - Note
    * - core_clk
-     - 227.5 ps
-     - 134.8 ps
-     - 14,241 registers, skew 31.9 ps (SS) and 20.5 ps (FF)
+     - 270.5 ps
+     - 159.6 ps
+     - 14,241 registers, skew 38.3 ps (SS) and 19.9 ps (FF)
    * - axi_clk
-     - 255.8 ps
-     - 142.7 ps
-     - 118 registers, skew 6.3 ps (SS) and 5.0 ps (FF)
+     - 296.7 ps
+     - 166.2 ps
+     - 118 registers, skew 6.1 ps (SS) and 5.5 ps (FF)
    * - axi_clk less core_clk
-     - 28.3 ps
-     - 7.9 ps
+     - 26.2 ps
+     - 6.6 ps
      - inside the block, already timed
+
+The trees of release 1.2 start behind the clock pins' port buffers and are
+about 43 ps (SS) and 25 ps (FF) later than release 1.1's, so rebalance the
+chip's tree to the figures of the new timing views.
    * - SRAM clock pins
      - 231.4 to 248.5 ps
      - 134.4 to 145.6 ps
@@ -379,8 +444,7 @@ master.
        9.8 fF on scan_en, and 2 to 19.7 fF on 69 bits of fill_data
 
 The timing views hold no input driver, so your own drivers count at the
-chip. Size the DMA's drivers for the fill_data bits of the highest
-capacitance, whose first buffer sits far from the pin.
+chip, against at most 3.0 fF on any input pin (see Port buffers).
 
 Scan
 ====
@@ -398,17 +462,13 @@ output, so a chain of odd length shifts its data out inverted.
      - Clock
      - Flops each
      - Output
-   * - 0, 1, 2, 4, 5, 8, 9, 10, 12, 13
+   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
      - core_clk
-     - 947
+     - 949
      - inverted
-   * - 6
+   * - 2, 4, 7, 9, 12, 14
      - core_clk
-     - 979 (947 in release 1.0)
-     - inverted
-   * - 3, 7, 11, 14
-     - core_clk
-     - 948
+     - 950
      - true
    * - 15
      - axi_clk
@@ -433,13 +493,17 @@ and a wrapper that brings every signal pin of the block out to a port, with
 the clocks, uncertainty, derates and reset bounds of the functional
 constraints and the port budgets, driver (BUFx4_ASAP7_75t_L) and load (5 fF)
 of the specification. The registers outside the block sit on a virtual copy
-of each clock, late by the block's reference arrival. Each group must agree
-within 3 ps, and the untimed ports must be the same on both sides.
+of each clock, late by the block's reference arrival. No group may read more
+than 0.5 ps more slack through the views than in the block, and none more
+than 3.0 ps less, and the untimed ports must be the same on both sides. In
+release 1.2 the check also holds every input pin of the timing views to
+3.0 fF. The block's constraints on its own internal pins (the SRAM hold
+margin) are left out of the wrapper.
 
 The block side reads its slack without pessimism removal, because the chip's
 registers share no part of the block's clock tree. The block's own output
-slack in its sign-off is larger by that credit, up to 33.4 ps (AXI outputs at
-SS), which the chip does not get.
+slack in its sign-off is larger by that credit, up to 38.45 ps (AXI outputs
+at SS), which the chip does not get.
 
 .. list-table::
    :header-rows: 1
@@ -453,171 +517,167 @@ SS), which the chip does not get.
      - FF block
      - FF gap
    * - fill inputs, setup
-     - 120.35
-     - 120.51
-     - -0.16
-     - 299.10
-     - 299.27
-     - -0.17
+     - 108.70
+     - 108.73
+     - -0.03
+     - 295.11
+     - 295.13
+     - -0.02
    * - fill inputs, hold
-     - 24.46
-     - 22.33
-     - 2.14
-     - 11.05
-     - 9.08
-     - 1.97
+     - 17.33
+     - 17.36
+     - -0.02
+     - 10.37
+     - 10.39
+     - -0.01
    * - fill outputs, setup
-     - 142.53
-     - 142.88
+     - 206.87
+     - 207.50
+     - -0.63
+     - 356.45
+     - 356.81
      - -0.36
-     - 336.05
-     - 336.47
-     - -0.42
    * - fill outputs, hold
-     - 74.61
-     - 74.51
-     - 0.10
-     - 30.90
-     - 30.91
-     - -0.01
+     - 58.00
+     - 57.99
+     - +0.01
+     - 23.75
+     - 23.81
+     - -0.07
    * - cand inputs, setup
-     - 185.24
-     - 185.55
-     - -0.31
-     - 370.14
-     - 370.34
-     - -0.20
-   * - cand inputs, hold
-     - 69.23
-     - 69.41
-     - -0.18
-     - 23.99
-     - 24.09
-     - -0.11
-   * - cand outputs, setup
-     - 195.13
-     - 195.54
-     - -0.41
-     - 369.72
-     - 370.01
-     - -0.29
-   * - cand outputs, hold
-     - 121.27
-     - 121.28
+     - 166.97
+     - 166.99
+     - -0.02
+     - 364.86
+     - 364.87
      - -0.01
-     - 55.24
-     - 55.32
+   * - cand inputs, hold
+     - 45.58
+     - 45.60
+     - -0.02
+     - 13.91
+     - 13.92
+     - -0.01
+   * - cand outputs, setup
+     - 127.35
+     - 127.62
+     - -0.27
+     - 337.94
+     - 338.06
+     - -0.12
+   * - cand outputs, hold
+     - 136.89
+     - 136.89
+     - +0.01
+     - 66.26
+     - 66.33
      - -0.08
    * - res inputs, setup
-     - 137.06
-     - 137.73
-     - -0.67
-     - 339.95
-     - 340.33
-     - -0.38
+     - 191.46
+     - 191.49
+     - -0.03
+     - 346.79
+     - 346.82
+     - -0.03
    * - res inputs, hold
-     - 85.13
-     - 84.79
-     - 0.34
-     - 38.37
-     - 38.09
-     - 0.28
+     - 45.08
+     - 45.09
+     - -0.01
+     - 21.22
+     - 21.23
+     - -0.01
    * - res outputs, setup
-     - 246.62
-     - 247.07
-     - -0.45
-     - 414.71
-     - 414.90
-     - -0.19
+     - 214.19
+     - 214.90
+     - -0.71
+     - 399.64
+     - 400.00
+     - -0.36
    * - res outputs, hold
-     - 65.68
-     - 65.57
-     - 0.11
-     - 25.37
-     - 25.39
-     - -0.02
+     - 52.52
+     - 52.52
+     - +0.01
+     - 19.96
+     - 20.04
+     - -0.07
    * - axi inputs, setup
-     - 415.68
-     - 415.95
-     - -0.28
-     - 738.36
-     - 738.52
-     - -0.16
-   * - axi inputs, hold
-     - 40.60
-     - 40.59
-     - 0.01
-     - 10.79
-     - 10.77
-     - 0.02
-   * - axi outputs, setup
-     - 647.34
-     - 648.00
-     - -0.66
-     - 865.82
-     - 866.17
+     - 445.63
+     - 445.98
      - -0.35
-   * - axi outputs, hold
-     - 72.16
-     - 72.14
-     - 0.02
-     - 30.98
-     - 31.10
-     - -0.12
-   * - scan inputs, setup
-     - 162.57
-     - 162.69
+     - 760.77
+     - 760.99
+     - -0.23
+   * - axi inputs, hold
+     - 36.87
+     - 36.89
+     - -0.02
+     - 8.13
+     - 8.14
+     - -0.01
+   * - axi outputs, setup
+     - 643.53
+     - 643.80
+     - -0.27
+     - 862.37
+     - 862.51
      - -0.13
-     - 316.48
-     - 316.56
-     - -0.08
+   * - axi outputs, hold
+     - 78.84
+     - 78.83
+     - +0.01
+     - 36.36
+     - 36.43
+     - -0.07
+   * - scan inputs, setup
+     - 202.12
+     - 202.12
+     - -0.00
+     - 331.46
+     - 331.48
+     - -0.02
    * - scan inputs, hold
-     - 44.13
-     - 44.13
-     - 0.00
-     - 16.57
-     - 16.55
-     - 0.02
+     - 25.23
+     - 25.24
+     - -0.02
+     - 13.21
+     - 13.22
+     - -0.01
    * - scan outputs, setup
-     - 145.55
-     - 146.19
-     - -0.64
-     - 299.53
-     - 299.80
-     - -0.26
+     - 164.50
+     - 165.06
+     - -0.56
+     - 296.34
+     - 296.66
+     - -0.32
    * - scan outputs, hold
-     - 114.31
-     - 114.20
-     - 0.11
-     - 48.17
-     - 48.06
-     - 0.11
-   * - core_clk least period
-     - 896.78
-     - 896.78
-     - 0.00
-     - 525.29
-     - 525.29
-     - 0.00
+     - 68.00
+     - 68.00
+     - +0.01
+     - 28.75
+     - 28.82
+     - -0.07
 
-The hold of the fill inputs reads about 2 ps more slack in the views than in
-the block at both corners, so keep 2 ps of extra hold margin on the fill_data
-and fill_valid paths at the chip. Every other group agrees within 0.7 ps. The
-resets' paths to their synchronizers and to the handshake outputs agree
-within 0.4 ps. Fifteen ports are untimed on both sides: the address bits 1
+No group reads more slack through the views than in the block by more than
+0.06 ps, and the largest pessimism is 0.71 ps (result outputs, setup at SS).
+In release 1.1 the views read the fill inputs' hold about 2 ps optimistic,
+because the first buffer of a fill_data pin sat far from it. The resets'
+paths to their synchronizers and to the handshake outputs agree within
+0.3 ps. Fifteen ports are untimed on both sides: the address bits 1
 and 0, axi_wdata[31:26], axi_bresp, axi_rresp and scan_en, which is held low
 in the functional mode. The views hold no least-period check for axi_clk.
 
 ``make faulty_views`` writes two faulty views into
-``build/ashtarak_gme/faulty_views/``, and the check must fail on each with
-``make check_views CHECKED_VIEWS=build/ashtarak_gme/faulty_views/drivers``
-(or ``corners``). The first is a slow view with the clock pins' drivers
-counted into its arcs (4.65 ps on core_clk, 1.45 ps on axi_clk), which fails
-14 groups by 4.0 to 5.5 ps. The layout tool's writer leaves the drivers out
-even when the constraints set them, so that fault is put into the view by
-shifting every clock arc by the driver's delay. The second is a fast view
-written with both corners loaded, which took the slow corner's least period
-(896.77 ps for 525.29 ps) and fails on it.
+``build/ashtarak_gme_r12/faulty_views/`` with ``make r12-faulty_views``,
+and the check must fail on each with ``make r12-check_views
+CHECKED_VIEWS=build/ashtarak_gme_r12/faulty_views/drivers`` (or
+``corners``). The first is a slow view with the clock pins' drivers
+counted into its arcs (1.45 ps on core_clk, 1.42 ps on axi_clk behind the
+port buffers), which fails 12 groups as optimistic by 1.07 to 1.49 ps. The
+layout tool's writer leaves the drivers out even when the constraints set
+them, so that fault is put into the view by shifting every clock arc by the
+driver's delay. The second is a fast view written with both corners loaded,
+which took the slow corner's least period (894.10 ps for 535.27 ps) and fails
+on it.
 
 Paths through the SRAMs rest on the SRAM's typical-only view with a 10%
 derate, so their timing is an estimate. For flat timing of the chip, read the
@@ -627,16 +687,18 @@ instance path.
 Sign-off status
 ===============
 
-``make signoff`` from a clean checkout of commit 5bd39c7 rebuilt release 1.0
-to its routed database, applied the release 1.1 ECO and ended with SIGNOFF
-PASS on the release 1.1 configuration (run e3), with its frozen check against
-the routed 1.0 database passing, the committed views equal to the built ones,
-and every project check of the 1.1 layout passing: the floorplan check with no
-shape in the notch, the view check, clock trees and clock gating, crossings
-with 20 ps of pin skew, stall paths, SLVT share, scan shift and the reset
-check. The release sign-off of release 1.1 is recorded in ``runs/`` (run v2),
-and the README names the release commit. ``make signoff-1.0`` still signs off
-release 1.0 on its own layout.
+``make signoff`` from a clean checkout of commit c7cce42 rebuilt release 1.0
+to its routed database, built release 1.2 to GDS and its views and ended with
+SIGNOFF PASS on the release 1.2 configuration (run g2), with its frozen check
+of pins, pin order, outline and ports against the routed 1.0 database
+passing, the committed views equal to the built ones, and every project
+check of the 1.2 layout passing: the floorplan check with the port buffers
+and no shape in the notch, the view check, the abstract against release
+1.1's, the SRAM input hold, clock trees and clock gating, crossings with
+20 ps of pin skew, stall paths, SLVT share, scan shift and the reset check.
+The release sign-off of release 1.2 and the whole sign-offs of releases 1.0
+and 1.1 at the release commit are recorded in ``runs/``, and the README names
+the release commit.
 
 The following is not covered by the sign-off:
 
@@ -650,9 +712,5 @@ The following is not covered by the sign-off:
   compared. The scan shift simulation covers the chains.
 * The 20 ps rule between the clock pins, the chip's share of the IR drop and
   flat timing with the rest of the chip can only be checked at the chip.
-* The timing views read about 2 ps more hold slack on the fill inputs than
-  the block itself (see Timing views).
-* The first buffer of 69 fill_data bits sits far from its pin, so those pins
-  carry 2 to 19.7 fF in release 1.1, which the chip's drivers see. In
-  release 1.0 the largest was 17.8 fF. The ECO's detailed route rewired 901
-  nets by the sign-off's count, against the 316 that it routed again.
+* The SRAM hold margin of 15 ps rests on the kit's cell spread between TT
+  and FF, not on a fast view of the SRAM, which the kit lacks.

@@ -137,6 +137,24 @@ is the design area (cells and macros) in square micrometres.
      - 0
      - 0
      - 14,041
+   * - g1
+     - 836ff98 to c7cce42
+     - release 1.2 layout trials, to the final report
+     - +105.4 (trial 10, end of flow)
+     - 0
+     - +22.1 / +7.3 (end of flow)
+     - 0
+     - 0
+     - not recorded
+   * - g2
+     - c7cce42
+     - make signoff of release 1.2 from a clean checkout, SIGNOFF PASS
+     - +114.0 (extracted)
+     - 0
+     - +17.5 / +6.8 (extracted)
+     - 0
+     - 0
+     - 14,302
 
 Records:
 
@@ -153,3 +171,5 @@ Records:
 * `e1: release 1.1 ECO trials <e1_eco_trials.rst>`_
 * `e3: sign-off of release 1.1 from a clean checkout (and e2 before it) <e3_signoff_1_1.rst>`_
 * `v2: release 1.1 <v2_release_1_1.rst>`_
+* `g1: release 1.2 layout trials <g1_relayout_trials.rst>`_
+* `g2: sign-off of release 1.2 from a clean checkout <g2_signoff_1_2.rst>`_

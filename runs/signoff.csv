@@ -31,3 +31,19 @@ ashtarak_gme_eco,setup_slack_ns,0.10899
 ashtarak_gme_eco,synth_cells,49468
 ashtarak_gme_eco,timed_endpoints,58700
 ashtarak_gme_eco,wire_length_um,750904
+ashtarak_gme_r12,bench_block_cycles,32.05
+ashtarak_gme_r12,bench_workload_end_ns,523221
+ashtarak_gme_r12,bench_workload_start_ns,104
+ashtarak_gme_r12,cell_area_um2,9978.49
+ashtarak_gme_r12,core_area_um2,26481.9
+ashtarak_gme_r12,die_area_um2,27919
+ashtarak_gme_r12,excepted_endpoints,62
+ashtarak_gme_r12,exceptions,6
+ashtarak_gme_r12,hold_slack_ns,0.006792
+ashtarak_gme_r12,max_delays_ns,13.5
+ashtarak_gme_r12,period_ns,1
+ashtarak_gme_r12,power_mw,62.8135
+ashtarak_gme_r12,setup_slack_ns,0.113957
+ashtarak_gme_r12,synth_cells,49468
+ashtarak_gme_r12,timed_endpoints,58700
+ashtarak_gme_r12,wire_length_um,756932
