@@ -696,9 +696,9 @@ check of the 1.2 layout passing: the floorplan check with the port buffers
 and no shape in the notch, the view check, the abstract against release
 1.1's, the SRAM input hold, clock trees and clock gating, crossings with
 20 ps of pin skew, stall paths, SLVT share, scan shift and the reset check.
-The release sign-off of release 1.2 and the whole sign-offs of releases 1.0
-and 1.1 at the release commit are recorded in ``runs/``, and the README names
-the release commit.
+The release sign-off of release 1.2 on the same build gave SIGNOFF PASS (run
+v3), and the whole sign-offs of releases 1.0 and 1.1 at the release commit
+gave SIGNOFF PASS (runs h1 and h2). The README names the release commit.
 
 The following is not covered by the sign-off:
 

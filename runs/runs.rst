@@ -155,6 +155,33 @@ is the design area (cells and macros) in square micrometres.
      - 0
      - 0
      - 14,302
+   * - h1
+     - a2a3baa
+     - make signoff-1.0 from a clean checkout, SIGNOFF PASS (view check fails)
+     - +109.0 (extracted)
+     - 0
+     - +20.2 / +7.3 (extracted)
+     - 0
+     - 0
+     - 14,010
+   * - h2
+     - a2a3baa
+     - make signoff-1.1 from a clean checkout, SIGNOFF PASS (view check fails)
+     - +109.0 (extracted)
+     - 0
+     - +17.3 / +7.3 (extracted)
+     - 0
+     - 0
+     - 14,041
+   * - v3
+     - a2a3baa
+     - release sign-off of release 1.2 on g2's build, SIGNOFF PASS
+     - +114.0 (extracted)
+     - 0
+     - +17.5 / +6.8 (extracted)
+     - 0
+     - 0
+     - 14,302
 
 Records:
 
@@ -173,3 +200,5 @@ Records:
 * `v2: release 1.1 <v2_release_1_1.rst>`_
 * `g1: release 1.2 layout trials <g1_relayout_trials.rst>`_
 * `g2: sign-off of release 1.2 from a clean checkout <g2_signoff_1_2.rst>`_
+* `h1 and h2: whole sign-offs of releases 1.0 and 1.1 at the release commit <h1_h2_earlier_releases.rst>`_
+* `v3: release 1.2 <v3_release_1_2.rst>`_
