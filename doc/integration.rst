@@ -359,14 +359,14 @@ sinks.
      - 26.2 ps
      - 6.6 ps
      - inside the block, already timed
+   * - SRAM clock pins
+     - 281.0 to 297.0 ps
+     - 168.6 to 179.6 ps
+     - on the core_clk register tree
 
 The trees of release 1.2 start behind the clock pins' port buffers and are
 about 43 ps (SS) and 25 ps (FF) later than release 1.1's, so rebalance the
 chip's tree to the figures of the new timing views.
-   * - SRAM clock pins
-     - 231.4 to 248.5 ps
-     - 134.4 to 145.6 ps
-     - on the core_clk register tree
 
 .. list-table::
    :header-rows: 1
@@ -378,20 +378,20 @@ chip's tree to the figures of the new timing views.
      - FF
    * - core_clk to axi_clk
      - setup
-     - 225.0 ps
-     - 597.7 ps
+     - 426.3 ps
+     - 690.0 ps
    * - core_clk to axi_clk
      - hold
-     - 56.2 ps
-     - 20.3 ps
+     - 69.2 ps
+     - 23.4 ps
    * - axi_clk to core_clk
      - setup
-     - 232.7 ps
-     - 393.4 ps
+     - 183.7 ps
+     - 372.0 ps
    * - axi_clk to core_clk
      - hold
-     - 96.7 ps
-     - 26.0 ps
+     - 89.8 ps
+     - 24.7 ps
 
 Resets
 ======
