@@ -436,12 +436,12 @@ master.
    * - Load on every output
      - 5 fF
    * - Largest input transition in the views
-     - 273 to 320 ps, by pin
+     - 320 ps on every input pin
    * - Largest output load in the views
-     - 92.16 fF
+     - 184.32 fF, the output port buffer's limit
    * - Input pin capacitance
-     - under 1 fF on 526 of the 755 signal pins, 2.6 fF on core_clk,
-       9.8 fF on scan_en, and 2 to 19.7 fF on 69 bits of fill_data
+     - at most 1.14 fF at SS and 1.21 fF at FF (axi_wdata[1]), see Port
+       buffers
 
 The timing views hold no input driver, so your own drivers count at the
 chip, against at most 3.0 fF on any input pin (see Port buffers).
@@ -698,7 +698,10 @@ and no shape in the notch, the view check, the abstract against release
 20 ps of pin skew, stall paths, SLVT share, scan shift and the reset check.
 The release sign-off of release 1.2 on the same build gave SIGNOFF PASS (run
 v3), and the whole sign-offs of releases 1.0 and 1.1 at the release commit
-gave SIGNOFF PASS (runs h1 and h2). The README names the release commit.
+gave SIGNOFF PASS (runs h1 and h2). In those two runs the project's view
+check failed the earlier releases' views on the fill inputs' hold (+2.14 ps
+optimistic at SS), as listed in ``signoff/pending``. The README names the
+release commit.
 
 The following is not covered by the sign-off:
 

@@ -119,5 +119,11 @@ branches coming last.
      - 21.1 s
      - 23.4 s (time-outs doubled by the configuration's patience)
 
+The faulty views of the view check were made from the same layout, rebuilt
+in the working build folder from c7cce42's inputs (``make r12-faulty_views``),
+and the check failed on both: the view with the clock drivers counted in by
+1.07 to 1.49 ps optimistic in 12 groups, and the view written with both
+corners loaded on its least period (894.10 ps against 535.27 ps).
+
 Not checked in this run: the release bars (run v3), and the whole sign-offs
 of releases 1.0 and 1.1 at the release commit (runs h1 and h2).
