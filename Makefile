@@ -9,6 +9,7 @@ include scripts/simulation.mk
 include tools/equiv.mk
 include eco/eco.mk
 include flow/release12.mk
+include flow/release20.mk
 
 .PHONY: test model-check unit bench signoff-function early signoff release final-checks picture
 
@@ -29,35 +30,51 @@ unit:
 bench:
 	tb/run.sh $(BUILD)/bench
 
-# Sign-off of the sources and the testbench of release 1.2
-signoff-function: eco-src
-	signoff run $(R12_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+# Sign-off of the sources and the testbench of release 2.0
+signoff-function: r20-src
+	signoff run $(R20_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # Constraints and taps of the placed block
 early: $(BLOCK_DIR)/place/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_DIR)/place/place.def
 
 # Whole sign-off
-# Rebuilds release 1.0 to its routed database, the start of the frozen
-# check, builds release 1.2 to GDS and its views, runs the sign-off command
-# on release 1.2's configuration, then the project's own checks on the 1.2
+# Rebuilds release 1.2 to its routed database, the start of the frozen
+# check, builds release 2.0 to GDS and its views, runs the sign-off command
+# on release 2.0's configuration, then the project's own checks on the 2.0
 # layout. Every step runs even after a failure, and the target fails if any
 # did. SIGNOFF_FLAGS=--record renews the record of figures in runs/.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 FINAL_DB := $(abspath $(BLOCK_DIR)/final/final.odb)
 
-signoff: $(BLOCK_DIR)/route/route.odb r12-views
+signoff: r12-route r20-views
 	status=0; \
-	signoff run $(R12_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(R12_MAKE) final-checks || status=1; \
+	signoff run $(R20_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(R20_MAKE) final-checks || status=1; \
 	exit $$status
 
 # Release sign-off
 # Run after make signoff on the same build: the release bars allow nothing
 # open.
-release: $(BLOCK_DIR)/route/route.odb r12-views
+release: r12-route r20-views
+	signoff run $(R20_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
+
+# Release 1.2, release 1.1's function laid out again at 1.0 GHz
+# Its committed views are kept in views/1.2. Its frozen check starts from
+# release 1.0's routed database.
+.PHONY: signoff-1.2 release-1.2 signoff-function-1.2
+signoff-1.2: $(BLOCK_DIR)/route/route.odb r12-views
+	status=0; \
+	signoff run $(R12_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(R12_MAKE) final-checks || status=1; \
+	exit $$status
+
+release-1.2: $(BLOCK_DIR)/route/route.odb r12-views
 	signoff run $(R12_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
+
+signoff-function-1.2: eco-src
+	signoff run $(R12_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # Release 1.1, the functional ECO on release 1.0's routed database
 # Its committed views are kept in views/1.1.
@@ -117,12 +134,34 @@ record-1.0:
 	{ echo "# Written by make record-1.0: checksum of release 1.0's routed DEF at $(RELEASE_1_0_THREADS) threads"; \
 	  sha256sum < $(BLOCK_DIR)/route/route.def | cut -d' ' -f1; } > $(RELEASE_1_0_CHECKSUM)
 
+# Release 1.2's routed layout, unchanged
+# Release 2.0 shares the layout scripts, so a landing can rebuild release
+# 1.2 to its routed DEF and compare its checksum with the released one, at
+# the same thread count.
+.PHONY: check-1.2 record-1.2
+RELEASE_1_2_CHECKSUM := flow/release_1_2_route.sha256
+
+check-1.2:
+	$(MAKE) --no-print-directory THREADS=$(RELEASE_1_0_THREADS) r12-route
+	@wanted=$$(grep -v '^#' $(RELEASE_1_2_CHECKSUM)); \
+	found=$$(sha256sum < $(R12_DIR)/route/route.def | cut -d' ' -f1); \
+	if [ "$$found" = "$$wanted" ]; then \
+	  echo "PASS release 1.2          routed DEF checksum $$found"; \
+	else \
+	  echo "FAIL release 1.2          routed DEF checksum $$found, released $$wanted"; exit 1; \
+	fi
+
+record-1.2:
+	$(MAKE) --no-print-directory THREADS=$(RELEASE_1_0_THREADS) r12-route
+	{ echo "# Written by make record-1.2: checksum of release 1.2's routed DEF at $(RELEASE_1_0_THREADS) threads"; \
+	  sha256sum < $(R12_DIR)/route/route.def | cut -d' ' -f1; } > $(RELEASE_1_2_CHECKSUM)
+
 # Project checks on the final layout
 # OLD_FILES names built files that the checks' own makes must take as they
 # are, since make passes no -o option down.
 OLD_FILES ?=
 FINAL_CHECKS := report_clocks report_clock_gating report_vt xprop check_floorplan_final check_views
-ifeq ($(LAYOUT_VARIANT),1.2)
+ifneq ($(filter 1.2 2.0,$(LAYOUT_VARIANT)),)
 FINAL_CHECKS += sram_hold check_abstract
 endif
 

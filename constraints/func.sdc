@@ -1,7 +1,12 @@
 # Functional mode constraints
 
 # core_clk
-set core_period 1000
+# The 1.0 GHz grade runs core_clk at 1000 ps. The 1.2 GHz grade's file sets
+# functional_period to 833 ps and then reads this one.
+if {![info exists functional_period]} {
+  set functional_period 1000
+}
+set core_period $functional_period
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # axi_clk

@@ -7,8 +7,9 @@ set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 
 # Each reset port enters a two-flop synchronizer, which absorbs the arrival
-# time, so its wires are only held to half a core_clk cycle.
-set_max_delay 500 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
+# time, so its wires are only held to half a functional core_clk cycle, in
+# every mode.
+set_max_delay [expr {$functional_period / 2}] -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 
 # The synchronizer takes the release at any time, so hold is not checked.
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

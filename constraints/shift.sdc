@@ -1,5 +1,10 @@
 # Scan shift mode constraints
 
+# Functional core_clk period, for the reset bound
+if {![info exists functional_period]} {
+  set functional_period 1000
+}
+
 # Shift clocks
 # The tester drives both clock ports at 100 MHz in phase, so the crossings
 # stay synchronous paths.

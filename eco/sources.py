@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
-"""Write the release 1.1 sources: release 1.0's with the ECO patches applied.
+"""Write a later release's sources: release 1.0's with its patches applied.
 
 Every file that a patch names is copied from the project into the output
 folder, and the patches are applied there with patch -p1 in the order given.
 A patch that does not apply exactly (no fuzz) stops the script. The design
 description is written beside them with each patched file's path replaced by
 its copy's, so a file that no patch touches is still read from the project.
+New RTL files of the project are appended to the design's files, and a
+clock may be given another period.
 
     eco/sources.py --out build/ashtarak_gme_eco/src eco/rtl.patch eco/tb.patch
+    eco/sources.py --out build/ashtarak_gme_r20/src --clock core_clk=0.833 \
+      --add grade1200/rtl/gme_slice.sv eco/rtl.patch eco/tb.patch grade1200/rtl.patch
 """
 
 import argparse
@@ -36,6 +40,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="output folder, emptied first")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--add", action="append", default=[], metavar="FILE",
+                        help="an RTL file of the project's to append to the design's files")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="a clock's period and target in ns")
     parser.add_argument("patches", nargs="+")
     args = parser.parse_args()
 
@@ -65,7 +73,7 @@ def main():
 
     with open(args.design) as stream:
         design = json.load(stream)
-    design["files"] = [moved(path) for path in design["files"]]
+    design["files"] = [moved(path) for path in design["files"]] + args.add
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     if design.get("model"):
         design["model"] = moved(design["model"])
@@ -74,6 +82,13 @@ def main():
     if os.path.exists(runs_file):
         with open(runs_file) as stream:
             design["bench"]["plusargs"] += json.load(stream)
+    for setting in args.clock:
+        port, _, period = setting.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not period:
+            sys.exit(f"sources: no single clock for --clock {setting}")
+        clocks[0]["period_ns"] = float(period)
+        clocks[0]["target_ns"] = float(period)
     with open(os.path.join(args.out, "design.json"), "w") as stream:
         json.dump(design, stream, indent=2)
         stream.write("\n")

@@ -63,7 +63,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 source flow/macros.tcl
-if {$layout_variant eq "1.2"} {
+if {$relayout} {
   source flow/abstract_pins.tcl
 } else {
   source flow/pins.tcl

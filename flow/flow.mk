@@ -39,20 +39,25 @@ define stamp
 endef
 
 # Synthesis
+# Release 2.0 is synthesized at its own core_clk period.
+SYNTH_SDC := $(if $(filter 2.0,$(LAYOUT_VARIANT)),constraints/func_1200.sdc,constraints/func.sdc)
 SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS)
 
 $(BLOCK_DIR)/synth/inputs.sha256: FORCE
-	$(call stamp,$(SYNTHESIS_VERSION),$(SYNTH_INPUTS))
+	$(call stamp,$(SYNTHESIS_VERSION) $(SYNTH_SDC),$(SYNTH_INPUTS))
 
 $(BLOCK_DIR)/synth/synth.v: $(BLOCK_DIR)/synth/inputs.sha256
 	printf '%s\n' $(RTL_FILES) > $(@D)/rtl.f
-	$(call synthesize,$(DESIGN_TOP),$(@D)/rtl.f,constraints/func.sdc,$(@D),$(@D)/synth.log) \
+	$(call synthesize,$(DESIGN_TOP),$(@D)/rtl.f,$(SYNTH_SDC),$(@D),$(@D)/synth.log) \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	sed -n '/^cells\|^registers\|^area/s/^/Synthesis: /p' $(@D)/reports/results.txt
 
 # Floorplan, scan flops, taps and power grid
+# Release 1.2 takes its pins from release 1.1's abstract, and release 2.0
+# from release 1.2's.
+FROZEN_PINS := $(if $(filter 1.2,$(LAYOUT_VARIANT)),views/1.1/$(DESIGN_TOP).lef)$(if $(filter 2.0,$(LAYOUT_VARIANT)),views/1.2/$(DESIGN_TOP).lef)
 FLOORPLAN_INPUTS := $(BLOCK_DIR)/synth/synth.v $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
-  flow/port_buffers.tcl flow/abstract_pins.tcl $(if $(LAYOUT_VARIANT),views/1.1/$(DESIGN_TOP).lef) $(CONSTRAINTS)
+  flow/port_buffers.tcl flow/abstract_pins.tcl $(FROZEN_PINS) $(CONSTRAINTS)
 
 $(BLOCK_DIR)/floorplan/inputs.sha256: $(BLOCK_DIR)/synth/synth.v FORCE
 	$(call stamp,$(LAYOUT_STAMP),$(FLOORPLAN_INPUTS))

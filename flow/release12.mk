@@ -10,7 +10,8 @@ R12_SIGNOFF_CONFIG := signoff/ashtarak_gme_r12.toml
 
 ifndef R12_LEVEL
 R12_VARIABLES := R12_LEVEL=1 ECO_LEVEL=1 LAYOUT_VARIANT=1.2 BLOCK_DIR=$(R12_DIR) DESIGN_JSON=$(ECO_DESIGN) \
-  SIGNOFF_CONFIG=$(R12_SIGNOFF_CONFIG) POWER_REPORT=$(BUILD)/signoff/ashtarak_gme_r12/report.json
+  SIGNOFF_CONFIG=$(R12_SIGNOFF_CONFIG) POWER_REPORT=$(BUILD)/signoff/ashtarak_gme_r12/report.json \
+  RELEASE_VIEWS_DIR=views/1.2
 R12_MAKE = $(MAKE) --no-print-directory $(R12_VARIABLES)
 
 r12-%: eco-src

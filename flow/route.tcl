@@ -5,7 +5,7 @@ source flow/setup.tcl
 # Read clock tree
 read_db $build/cts/cts.odb
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints [lindex [dict get $mode_constraints func] 0]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

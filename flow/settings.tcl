@@ -7,17 +7,22 @@ set platform $::env(PLATFORM_DIR)
 
 # Release variant
 # Release 1.0 leaves LAYOUT_VARIANT empty. Release 1.2 buffers every port at
-# its pin and adds the SRAM hold margin.
+# its pin and adds the SRAM hold margin. Release 2.0, the 1.2 GHz grade, is
+# laid out as release 1.2 is, at a core_clk period of 833 ps.
 set layout_variant [expr {[info exists ::env(LAYOUT_VARIANT)] ? $::env(LAYOUT_VARIANT) : ""}]
-if {$layout_variant ni {"" 1.2}} {
+if {$layout_variant ni {"" 1.2 2.0}} {
   error "unknown layout variant '$layout_variant'"
 }
-set port_buffers [expr {$layout_variant eq "1.2"}]
+set relayout [expr {$layout_variant in {1.2 2.0}}]
+set port_buffers $relayout
 
 # Constraints by mode
 # The SRAM hold margin is a file of its own, read after the mode's file.
 set mode_constraints {func constraints/func.sdc shift constraints/shift.sdc}
-if {$layout_variant eq "1.2"} {
+if {$layout_variant eq "2.0"} {
+  set mode_constraints {func constraints/func_1200.sdc shift constraints/shift_1200.sdc}
+}
+if {$relayout} {
   dict append mode_constraints func " constraints/sram_hold.sdc"
   dict append mode_constraints shift " constraints/sram_hold.sdc"
 }
@@ -55,10 +60,11 @@ set left_keepout 12.0
 set bank_pair_gap 4.32
 
 # Pins
-# Release 1.2 takes every pin from release 1.1's abstract.
+# Release 1.2 takes every pin from release 1.1's abstract, and release 2.0
+# from release 1.2's, which is the same file.
 set pin_layer_left M4
 set pin_layer_bottom M5
-set frozen_abstract views/1.1/ashtarak_gme.lef
+set frozen_abstract [expr {$layout_variant eq "2.0" ? "views/1.2/ashtarak_gme.lef" : "views/1.1/ashtarak_gme.lef"}]
 
 # Power grid
 set rail_width 0.018
@@ -101,15 +107,15 @@ set clock_layers M4-M7
 # Release 1.2, with its port buffers and the REJECTS counter, overflowed one
 # gcell edge in the waist at nine tenths and a density of 0.62, and routes
 # clean at 85% and 0.60.
-set place_density [expr {$layout_variant eq "1.2" ? 0.60 : 0.62}]
-set routability_target [expr {$layout_variant eq "1.2" ? 0.85 : 0.9}]
+set place_density [expr {$relayout ? 0.60 : 0.62}]
+set routability_target [expr {$relayout ? 0.85 : 0.9}]
 
 # Pin-dense cells
 # The AND-OR gates with eight or nine inputs crowd M2 with pins. In release
 # 1.2 the ring slots' OA332 gates left an M2 gcell edge over capacity at
 # global route, so there they keep one free site on each side.
 set padded_cells {}
-if {$layout_variant eq "1.2"} {
+if {$relayout} {
   set padded_cells {*332x*_ASAP7_75t_* *333x*_ASAP7_75t_*}
 }
 
@@ -129,7 +135,7 @@ set clock_cluster_size 16
 set clock_cluster_diameter 20
 set clock_max_slew 55
 set sram_clock_buffer BUFx4_ASAP7_75t_L
-set sram_buffer_at_branch [expr {$layout_variant eq "1.2"}]
+set sram_buffer_at_branch $relayout
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set balance_corner fast
 set balance_tolerance 4
@@ -142,8 +148,8 @@ set balance_tolerance 4
 # to 80 ps. On global routes it works to 40 ps: at 80 ps it resized 7,558
 # cells there and overflowed three gcell edges, and at 10 ps the final
 # report read +56.6 ps.
-set setup_margin [expr {$layout_variant eq "1.2" ? 80 : 10}]
-set route_setup_margin [expr {$layout_variant eq "1.2" ? 40 : 10}]
+set setup_margin [expr {$relayout ? 80 : 10}]
+set route_setup_margin [expr {$relayout ? 40 : 10}]
 set hold_margin 10
 set route_hold_margin 5
 set slew_margin 10

@@ -38,17 +38,17 @@ sdc = ["constraints/func.sdc", "constraints/sram_hold.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/sram_hold.sdc"]
 
-# Hand-off views of release 1.2, made by make r12-views and copied by make r12-release-views
+# Hand-off views of release 1.2, made by make r12-views and copied into views/1.2 by make r12-release-views
 [[rebuilt]]
-committed = "views/ashtarak_gme.lef"
+committed = "views/1.2/ashtarak_gme.lef"
 built = "$build/ashtarak_gme_r12/views/ashtarak_gme.lef"
 
 [[rebuilt]]
-committed = "views/ashtarak_gme_SS.lib"
+committed = "views/1.2/ashtarak_gme_SS.lib"
 built = "$build/ashtarak_gme_r12/views/ashtarak_gme_SS.lib"
 
 [[rebuilt]]
-committed = "views/ashtarak_gme_FF.lib"
+committed = "views/1.2/ashtarak_gme_FF.lib"
 built = "$build/ashtarak_gme_r12/views/ashtarak_gme_FF.lib"
 
 # Memories
