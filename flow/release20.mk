@@ -37,4 +37,6 @@ $(R20_SOURCES): $(R20_SRC).sha256
 
 r20-%: $(R20_DESIGN)
 	$(R20_MAKE) $*
+
+include grade1200/bench.mk
 endif

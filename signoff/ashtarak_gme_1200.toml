@@ -120,20 +120,30 @@ reason = "no register has a writable bit above bit 25 (the top of the PICTURE he
 # not repeat the read before it. The memory-side unit benches raise the stall at random and catch it.
 [[fault]]
 patch = "tests/faults/stall_repeat_lost_only.patch"
-command = "make unit"
+build = "make r20-src"
+command = "make r20-unit"
 says = "FAIL: gather_hold20"
 
 [[fault]]
 patch = "tests/faults/result_push_at_take.patch"
+build = "make r20-src"
 fails = "bench:run/test=reject"
 
 [[fault]]
 patch = "tests/faults/settings_step_live.patch"
+build = "make r20-src"
 fails = "bench:run/test=registers"
 
 # The release 1.1 counter's own hazard: a rejected result held by back-pressure must count once, at its take.
 # The fault edits the RTL patch, so the patched sources are written again before the bench runs.
 [[fault]]
 patch = "tests/faults/rejects_on_valid.patch"
-build = "make eco-src"
+build = "make r20-src"
 fails = "bench:run/test=rejects"
+
+# Release 2.0's fill port slice: an item that arrives while the main entry is held must wait in the skid entry.
+[[fault]]
+patch = "tests/faults/port_slice_skid_lost.patch"
+build = "make r20-src"
+command = "make r20-unit"
+says = "FAIL: port_slice_seed1"
