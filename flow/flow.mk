@@ -101,6 +101,36 @@ check_floorplan: $(BLOCK_DIR)/place/place.odb
 check_floorplan_final: $(BLOCK_DIR)/final/floorplan.passed
 	grep -h "^PASS\|^FAIL\|^NOTE" $(BLOCK_DIR)/final/check_floorplan.log
 
+# Faulty floorplans for the floorplan check
+# Each database is the placed block but for one fault on the first fill_data
+# input: a second cell pin on the port net, or the port buffer cut from it.
+# The check must fail on each with a FAIL line on the port buffers, since an
+# error of another kind proves nothing about the rule.
+FLOORPLAN_FAULTS ?= second_load unconnected
+FAULTY_FLOORPLAN := $(BLOCK_DIR)/faulty_floorplan
+
+.PHONY: faulty_floorplan
+faulty_floorplan: $(BLOCK_DIR)/place/place.odb
+	status=0; \
+	for fault in $(FLOORPLAN_FAULTS); do \
+	  folder=$(abspath $(FAULTY_FLOORPLAN))/$$fault; \
+	  mkdir -p $$folder; \
+	  FLOORPLAN_FAULT=$$fault LAYOUT_DB=$(abspath $<) FAULTY_DB=$$folder/faulty.odb \
+	    $(call lay_out,scripts/faulty_floorplan.tcl,$$folder/faulty_floorplan.log) \
+	    || { tail -20 $$folder/faulty_floorplan.log; exit 1; }; \
+	  grep -h "^Faulty floorplan:" $$folder/faulty_floorplan.log; \
+	  if LAYOUT_DB=$$folder/faulty.odb SPEF_FILE= $(call lay_out,scripts/check_floorplan.tcl,$$folder/check_floorplan.log); then \
+	    echo "FAIL faulty floorplan $$fault: the check passes"; status=1; \
+	  elif ! grep -q "^FAIL port_buffers" $$folder/check_floorplan.log; then \
+	    grep -h "^FAIL\|rror" $$folder/check_floorplan.log; \
+	    echo "FAIL faulty floorplan $$fault: the check fails without a port buffer fault"; status=1; \
+	  else \
+	    grep -h "^FAIL" $$folder/check_floorplan.log; \
+	    echo "PASS faulty floorplan $$fault: the check fails"; \
+	  fi; \
+	done; \
+	exit $$status
+
 # Slack of the paths between core_clk and axi_clk, with the clock pin skew
 .PHONY: crossing_slack
 crossing_slack: $(BLOCK_DIR)/place/place.odb

@@ -669,8 +669,10 @@ if {$port_buffers} {
       set name [$bterm getName]
       set net [$bterm getNet]
       if {$net eq "NULL" || ![llength [$net getITerms]]} {
-        if {[$bterm getIoType] eq "INPUT"} {
+        if {[$bterm getIoType] eq "INPUT" && $name in $unread_inputs} {
           lappend unread $name
+        } elseif {[$bterm getIoType] eq "INPUT"} {
+          lappend faults "$name drives nothing and is not an unread input"
         } else {
           lappend faults "$name is undriven"
         }
