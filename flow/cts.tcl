@@ -86,9 +86,7 @@ proc ungated_leaf_buffers {port} {
 # Each SRAM gets a buffer of its own beside its clock pin, in the pin
 # channel, fed from the branch one level above the nearest register leaf, so
 # that it takes the place of a leaf buffer and is clocked as the registers
-# around it are. A branch takes at most two SRAMs, because in release 1.2 a
-# third SRAM's buffer and wire on one branch made its leaves the latest of
-# the tree.
+# around it are, with at most srams_per_branch SRAMs on one branch.
 set leaf_buffers [ungated_leaf_buffers core_clk]
 set srams_on_feed {}
 foreach pin $sram_pins {
@@ -109,7 +107,7 @@ foreach pin $sram_pins {
         set feed [[$branch_buffer findITerm A] getNet]
       }
     }
-    if {![dict exists $srams_on_feed [$feed getName]] || [dict get $srams_on_feed [$feed getName]] < 2} {
+    if {![dict exists $srams_on_feed [$feed getName]] || [dict get $srams_on_feed [$feed getName]] < $srams_per_branch} {
       break
     }
   }
@@ -145,13 +143,15 @@ foreach pin $sram_pins {
 estimate_parasitics -placement
 set ::clock_tree_built 1
 set core_arrival [mean_clock_arrival core_clk $balance_corner]
-set axi_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
-set delay_location [list [expr {double([$axi_box xMax]) / $dbu + 1.0}] [expr {double([$axi_box yMin]) / $dbu}]]
-set axi_target [list -net [get_nets -of_objects [get_ports axi_clk]]]
+# The delay buffers go beside the clock pin, or beside its port buffer,
+# whose loads they then take over.
 if {$port_buffers} {
-  set axi_buffer [$block findInst [port_buffer_name axi_clk]]
-  set axi_box [$axi_buffer getBBox]
+  set axi_box [[$block findInst [port_buffer_name axi_clk]] getBBox]
   set delay_location [list [expr {double([$axi_box xMax]) / $dbu + 0.5}] [expr {double([$axi_box yMin]) / $dbu}]]
+} else {
+  set axi_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
+  set delay_location [list [expr {double([$axi_box xMax]) / $dbu + 1.0}] [expr {double([$axi_box yMin]) / $dbu}]]
+  set axi_target [list -net [get_nets -of_objects [get_ports axi_clk]]]
 }
 set delays 0
 while {1} {

@@ -63,6 +63,19 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 source flow/macros.tcl
+
+# Cut channels into the crowded places
+foreach area $crowded_areas {
+  lassign $area x1 y1 x2 y2
+  set channels 0
+  for {set x [expr {$x1 + $crowded_channel_pitch / 2}]} {$x + $crowded_channel_width <= $x2} {set x [expr {$x + $crowded_channel_pitch}]} {
+    odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round(($x + $crowded_channel_width) * $dbu)}] [expr {round($y2 * $dbu)}]
+    incr channels
+  }
+  puts [format "Floorplan: %d channels of %.2f um across the crowded place %s" $channels $crowded_channel_width $area]
+}
+
 if {$relayout} {
   source flow/abstract_pins.tcl
 } else {

@@ -118,7 +118,6 @@ proc place_port_buffer {inst pin_x pin_y edge} {
 
 # Find the pin's edge and centre
 proc pin_place {bterm} {
-  global dbu
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -110,12 +110,29 @@ set clock_layers M4-M7
 set place_density [expr {$relayout ? 0.60 : 0.62}]
 set routability_target [expr {$relayout ? 0.85 : 0.9}]
 
+# Crowded places
+# Each box, in um, is crossed by upright placement channels of the width and
+# pitch below, kept free of cells in every stage, so that the placer spreads
+# the cells there and the routes across the box find free tracks over the
+# channels. In release 2.0's first layouts single gcell edges overflowed at
+# (91.2, 61.6) and (90.1, 50.2) um in the waist of the L, where the gather's
+# window rows to pair 1 and the source banks' wires to the left arm cross,
+# and the router's own estimate put its tightest places in the same band.
+set crowded_areas {}
+if {$layout_variant eq "2.0"} {
+  set crowded_areas {{54.0 43.2 112.32 68.04}}
+}
+set crowded_channel_width 0.54
+set crowded_channel_pitch 5.4
+
 # Pin-dense cells
 # The AND-OR gates with eight or nine inputs crowd M2 with pins. In release
 # 1.2 the ring slots' OA332 gates left an M2 gcell edge over capacity at
-# global route, so there they keep one free site on each side.
+# global route, so there they keep one free site on each side. Release 2.0's
+# trial at 833 ps overflowed one edge with the padding and none without it,
+# so it pads nothing.
 set padded_cells {}
-if {$relayout} {
+if {$layout_variant eq "1.2"} {
   set padded_cells {*332x*_ASAP7_75t_* *333x*_ASAP7_75t_*}
 }
 
@@ -136,6 +153,9 @@ set clock_cluster_diameter 20
 set clock_max_slew 55
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_buffer_at_branch $relayout
+# A branch takes at most two SRAMs, because in release 1.2 a third SRAM's
+# buffer and wire on one branch made its leaves the latest of the tree.
+set srams_per_branch 2
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set balance_corner fast
 set balance_tolerance 4
