@@ -20,7 +20,6 @@ module gme_port_slice #(
   logic             take;
   logic             main_free;
   logic             main_load;
-  logic             skid_load;
   logic             skid_valid_next;
 
   // detect transfers
@@ -29,7 +28,6 @@ module gme_port_slice #(
 
   // refill main entry from skid entry first
   assign main_load = main_free && (skid_valid || take);
-  assign skid_load = take && !main_free;
   assign skid_valid_next = !main_free && (skid_valid || take);
 
   // track occupancy
@@ -45,13 +43,15 @@ module gme_port_slice #(
     end
   end
 
-  // The entries load through a mux rather than a clock gate, because a gate's early clock
-  // would give back the timing budget that this slice takes off the input.
+  // Each entry loads whenever it could take an item, whether or not one arrives, so that
+  // in_valid reaches only the three control flops and not the data. A word loaded without its
+  // valid bit is never offered. The enables are high in nearly every cycle, so the entries
+  // load through a mux and not a clock gate.
   always_ff @(posedge clk) begin
-    if (main_load) begin
+    if (main_free) begin
       out_data <= skid_valid ? skid_data : in_data;
     end
-    if (skid_load) begin
+    if (in_ready && !main_free) begin
       skid_data <= in_data;
     end
   end
