@@ -203,6 +203,7 @@ repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup and hold
+add_gate_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

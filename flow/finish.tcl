@@ -9,6 +9,21 @@ read_mode_constraints func
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
+# Open the channels of the crowded places
+# Fill must close every row, or the n-well between two channels reaches no
+# tap.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach area $crowded_areas {
+  lassign [lmap value $area { expr {round($value * $dbu)} }] x1 y1 x2 y2
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
+
 # Fill the rows
 filler_placement $fill_cells
 global_connect

@@ -52,6 +52,7 @@ repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair timing on global routes
+add_gate_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

@@ -120,7 +120,7 @@ set routability_target [expr {$relayout ? 0.85 : 0.9}]
 # and the router's own estimate put its tightest places in the same band.
 set crowded_areas {}
 if {$layout_variant eq "2.0"} {
-  set crowded_areas {{54.0 43.2 112.32 68.04}}
+  set crowded_areas {{32.4 43.2 112.32 68.04}}
 }
 set crowded_channel_width 0.54
 set crowded_channel_pitch 5.4
@@ -170,6 +170,12 @@ set balance_tolerance 4
 # report read +56.6 ps.
 set setup_margin [expr {$relayout ? 80 : 10}]
 set route_setup_margin [expr {$relayout ? 40 : 10}]
+# Release 2.0's clock gates sit early in the tree, and its timing view read
+# the worst of them, res_ready into the result register's gate, 6.8 ps more
+# pessimistic than the block. Its repair gives every clock gate's enable 20 ps
+# beyond the setup margin, so that a flop and not a gate sets each port
+# group's slack.
+set gate_setup_margin [expr {$layout_variant eq "2.0" ? 20 : 0}]
 set hold_margin 10
 set route_hold_margin 5
 set slew_margin 10

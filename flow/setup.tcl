@@ -137,3 +137,13 @@ proc check_supplies {} {
     check_power_grid -net $net
   }
 }
+
+# Add the clock gates' setup margin for the repair
+# A clock pin's uncertainty replaces the clock's for the checks at that pin.
+proc add_gate_margin {} {
+  global gate_setup_margin
+  if {!$gate_setup_margin} return
+  set pins [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "direction == input && name == CLK"]
+  set_clock_uncertainty -setup [expr {30 + $gate_setup_margin}] $pins
+  puts [format "Repair: %d clock gates get %d ps of setup margin" [llength $pins] $gate_setup_margin]
+}
