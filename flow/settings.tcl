@@ -112,12 +112,12 @@ set routability_target [expr {$relayout ? 0.85 : 0.9}]
 
 # Crowded places
 # Each box, in um, is crossed by upright placement channels of the width and
-# pitch below, kept free of cells in every stage, so that the placer spreads
+# pitch below, kept free of cells up to the fill, so that the placer spreads
 # the cells there and the routes across the box find free tracks over the
-# channels. In release 2.0's first layouts single gcell edges overflowed at
-# (91.2, 61.6) and (90.1, 50.2) um in the waist of the L, where the gather's
-# window rows to pair 1 and the source banks' wires to the left arm cross,
-# and the router's own estimate put its tightest places in the same band.
+# channels. Release 2.0's layouts overflowed gcell edges after the tree at
+# (91.2, 61.6), (90.1, 50.2) and (41 to 52, 50 to 54) um, in the waist of the
+# L where the window rows to pair 1 and the source banks' wires to the left
+# arm cross, and the router put its tightest places in the same band.
 set crowded_areas {}
 if {$layout_variant eq "2.0"} {
   set crowded_areas {{32.4 43.2 112.32 68.04}}
