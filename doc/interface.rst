@@ -10,13 +10,15 @@ the identity model. This document gives everything that you can see at the
 ports and registers, and it is meant to be enough to verify the block from. The
 specification describes the design behind it. It describes release 1.1, which
 adds the REJECTS register and the ID's revision 02 to release 1.0. Every other
-port, register and result is as in release 1.0.
+port, register and result is as in release 1.0. Release 1.2 is release 1.1
+laid out again, and release 2.0 is its 1.2 GHz grade, with the same ports,
+registers and results and a register at the fill port.
 
 Clocks
 ======
 
-core_clk runs at 1.0 GHz. axi_clk runs at 500 MHz and is divided from core_clk
-upstream, with its rising edges aligned to those of core_clk, so every axi_clk
+core_clk runs at 1.0 GHz, or at 1.2 GHz in the 1.2 GHz grade. axi_clk runs at
+half that rate (500 or 600 MHz) and is divided from core_clk upstream, with its rising edges aligned to those of core_clk, so every axi_clk
 rising edge is also a core_clk rising edge. There are no asynchronous clocks.
 In the scan shift mode scan_en is high and both clock ports are driven at
 100 MHz in phase.
@@ -36,7 +38,9 @@ The budget in the table is the part of the clock period taken outside the
 block. An input arrives that long after the rising edge of its clock, and an
 output must be valid that long before the next rising edge. The block meets
 these budgets with each input driven by a BUFx4_ASAP7_75t_L and each output
-loaded with 5 fF. In the shift mode every port has a budget of 2 ns. The fill,
+loaded with 5 fF. In the shift mode every port has a budget of 2 ns. The
+1.2 GHz grade (release 2.0) keeps every budget in picoseconds, and its figures
+differ only where the table gives a second one in parentheses. The fill,
 AXI, clock, reset and scan pins are on the left edge of the macro, and the
 candidate and result pins are on the bottom edge.
 
@@ -55,12 +59,12 @@ candidate and result pins are on the bottom edge.
      - 1
      -
      -
-     - Core clock, 1.0 GHz
+     - Core clock, 1.0 GHz (1.2 GHz)
    * - core_rst_n
      - in
      - 1
      -
-     - 500 ps
+     - 500 ps (416 ps)
      - Core reset, active low, asserted asynchronously
    * - axi_clk
      - in
@@ -72,7 +76,7 @@ candidate and result pins are on the bottom edge.
      - in
      - 1
      -
-     - 500 ps
+     - 500 ps (416 ps)
      - Register reset, active low, asserted asynchronously
    * - fill_req_valid
      - out
@@ -481,7 +485,10 @@ earlier requests have arrived, and the DMA must answer requests in the order
 it took them. Beats come in raster order of the tile or window, 16 pixels a
 beat with the leftmost pixel in [7:0]. A beat is taken at an edge at which
 fill_valid and fill_ready are both high. fill_ready falls only while a write
-queue that the next beat needs is full, and no beat is ever dropped. A DMA
+queue that the next beat needs is full, and no beat is ever dropped. In
+release 2.0 the port is registered: the block takes up to two beats ahead of
+the write queues, and fill_ready is low while it holds two, so a beat can be
+taken while a queue that it needs is full. A DMA
 that delivers a tile's 320 beats within about 460 cycles of its source request
 keeps a pass at full rate (see the specification).
 
@@ -661,7 +668,8 @@ resource, or states that their order is free.
      - The stall holds the pipeline until mode decision takes a result. No
        result is lost or sent twice.
    * - Fill beat while a write queue that it needs is full
-     - fill_ready is low, and the beat waits at the port.
+     - fill_ready is low, and the beat waits at the port. In release 2.0 the
+       beat waits in the port register, and the next one at the port.
    * - core_rst_n falls during a candidate, fill or result transfer
      - The transfer is dropped at both ends.
    * - axi_rst_n falls during an AXI transaction
