@@ -45,7 +45,8 @@ r20-unit: $(R20_SOURCES)
 	  gme_csa_tree.sv gme_log_adder.sv gme_error.sv) tb/unit/error_tb.sv)
 	$(call r20_unit_build,gather_tb,$(R20_UNIT_MODELS) $(call r20_rtl,$(R20_UNIT_MEMORY)) tb/unit/gather_tb.sv)
 	$(call r20_unit_build,fill_tb,$(R20_UNIT_MODELS) $(call r20_rtl,$(R20_UNIT_MEMORY)) tb/unit/fill_tb.sv)
-	$(call r20_unit_build,port_slice_tb,$(call r20_rtl,gme_port_slice.sv) grade1200/tb/port_slice_tb.sv)
+	$(call r20_unit_build,port_slice_tb,tb/models/ICGx1_ASAP7_75t_L.sv $(call r20_rtl,gme_clock_gate.sv gme_port_slice.sv) \
+	  grade1200/tb/port_slice_tb.sv)
 
 # run every warp pair case with and without hold
 	$(foreach case,$(R20_UNIT_CASES),$(foreach hold,0 25,$(call r20_unit_run,warp_pair_$(case)_hold$(hold),warp_pair_tb,\

@@ -5,6 +5,7 @@ module gme_port_slice #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_enable,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -21,6 +22,8 @@ module gme_port_slice #(
   logic             main_free;
   logic             main_load;
   logic             skid_valid_next;
+  logic             main_clk;
+  logic             skid_clk;
 
   // detect transfers
   assign take = in_valid && in_ready;
@@ -44,16 +47,28 @@ module gme_port_slice #(
   end
 
   // Each entry loads whenever it could take an item, whether or not one arrives, so that
-  // in_valid reaches only the three control flops and not the data. A word loaded without its
-  // valid bit is never offered. The enables are high in nearly every cycle, so the entries
-  // load through a mux and not a clock gate.
-  always_ff @(posedge clk) begin
-    if (main_free) begin
-      out_data <= skid_valid ? skid_data : in_data;
-    end
-    if (in_ready && !main_free) begin
-      skid_data <= in_data;
-    end
+  // in_valid reaches only the three control flops and the gates' enables come from flops.
+  // A word loaded without its valid bit is never offered.
+  gme_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_free),
+    .test_enable (test_enable),
+    .gated_clk   (main_clk)
+  );
+
+  gme_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (in_ready),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    out_data <= skid_valid ? skid_data : in_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
 endmodule

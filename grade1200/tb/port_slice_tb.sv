@@ -54,14 +54,15 @@ module port_slice_tb;
   gme_port_slice #(
     .WIDTH (WIDTH)
   ) u_slice (
-    .clk       (clk),
-    .rst       (rst),
-    .in_valid  (in_valid),
-    .in_ready  (in_ready),
-    .in_data   (in_data),
-    .out_valid (out_valid),
-    .out_ready (out_ready),
-    .out_data  (out_data)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (1'b0),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .in_data     (in_data),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_data    (out_data)
   );
 
   always #0.5 clk = !clk;
