@@ -13,7 +13,11 @@ trials rather than before them, and DR-27 and DR-28 from the first ECO
 layouts. Rows DR-29 to DR-38 come from an independent review of the release
 1.2 plan (the specification's Release 1.2 plan section), made before the
 first 1.2 layout was judged, and DR-39 to DR-42 from the first 1.2 layouts
-and the first sign-off attempt.
+and the first sign-off attempt. Rows DR-43 to DR-48 come from the review of
+the 1.2 GHz grade's limits and request, DR-49 to DR-57 from an independent
+review of the release 2.0 plan (the specification's Release 2.0 plan
+section), made while the first 2.0 layouts were being built, and DR-58 and
+DR-59 from the first 2.0 sign-off attempt.
 
 .. list-table::
    :header-rows: 1
@@ -373,3 +377,130 @@ and the first sign-off attempt.
      - The SRAM clock buffer sits beside the branch buffer, and a branch
        takes at most two SRAMs. Release 1.0 keeps its own placement of them.
      - clock report, 38.3 ps at SS, run g2
+   * - DR-43
+     - A cand_ready taken from a flop alone would stay high for the two or
+       three edges before the synchronized reset acts, which the reset runs
+       check 10 ps after core_rst_n falls, and would be unknown before the
+       first edge in the reset X check.
+     - serious
+     - Every handshake output keeps the AND with its raw reset port between
+       the flop and the port buffer. Release 2.0 registers only the fill
+       port, whose fill_ready is the slice's flop ANDed with core_rst_n.
+     - reset_core and reset_both at 0.833 ns and the reset X check on the
+       2.0 RTL and netlists
+   * - DR-44
+     - At the 1.0 GHz layout's figures the scan outputs would miss their
+       500 ps budget at 833 ps by about 2 ps and the candidate inputs would
+       sit at 0.
+     - moderate
+     - The trial's endpoint classes include every port group. After repair
+       at 833 ps both met with margin, and the candidate inputs keep a
+       measured margin instead of a register.
+     - view check port groups at SS on the 2.0 layout
+   * - DR-45
+     - The locked unit runner builds rtl/ alone, so a 2.0 change under the
+       gather, fill or bank port would never meet the benches that see a lost
+       read, and the stall fault on make unit would prove nothing about 2.0.
+     - moderate
+     - make r20-unit builds the locked gather, fill, warp pair and error
+       benches and the slice's own bench against the 2.0 sources. CI runs
+       it, and the 2.0 stall fault runs it.
+     - r20-unit in CI and the 2.0 configuration's faults check
+   * - DR-46
+     - A design description copied from the locked one keeps 1.0 GHz, so the
+       bench and the power workload would run at 1.0 GHz against a mode
+       signed off at 833 ps.
+     - moderate
+     - make r20-src writes core_clk at 0.833 ns and axi_clk at 1.666 ns, and
+       the SDC sets 833 ps exactly, since the locked period is a ceiling.
+     - sdc and power checks of the 2.0 sign-off
+   * - DR-47
+     - Release 1.2's VSS drop of 1.58% scaled by 1.2 is 1.90% before any
+       growth in cells.
+     - minor
+     - The plan budgets the drop at 3.6 mW an SRAM and may add straps below
+       M8 with the abstract unchanged.
+     - IR check of the 2.0 sign-off
+   * - DR-48
+     - The chip must run axi_clk at 600 MHz, so that the AXI4-Lite master
+       keeps its 900 ps within 1,666 ps, and supply 20% more fill bandwidth.
+     - minor
+     - The integration notes state both for the 1.2 GHz grade.
+     - integration notes, section The 1.2 GHz grade
+   * - DR-49
+     - The plan dropped the AND-OR padding on the trial's netlist, but the
+       first 2.0 layout, with the slice, overflowed one gcell edge after the
+       tree at (90.1, 50.2) um, and the router read 121% at its tightest
+       place with 17% of the die above 100%, so one blockage at the tightest
+       place could not clear it.
+     - serious
+     - Upright placement channels cross the waist of the L from 32.4 to
+       112.3 um, kept free of cells up to the fill.
+     - route log, no overflow after the tree, run u1
+   * - DR-50
+     - In the slice fill_valid enabled both data entries and reached 259
+       flops, and fill_valid into out_data[99] was +26.2 ps after the tree,
+       below the repair margin and worse than the candidate port.
+     - moderate
+     - Each entry loads whenever it could take a beat, behind a clock gate
+       whose enable comes from a flop, and fill_valid reaches three flops.
+     - slice bench in r20-unit and the fill inputs' slack in the sign-off
+   * - DR-51
+     - With the slice a beat is taken into the skid entry while a write
+       queue that it needs is full, so the interface rule that fill_ready
+       falls only while such a queue is full no longer holds (970 of 970
+       waiting cycles in the dense fill run).
+     - moderate
+     - The interface specification states the 2.0 port rule: the block takes
+       up to two beats ahead of the queues.
+     - interface specification only; no bench monitors the 2.0 rule
+   * - DR-52
+     - The plan gave the chip no fill bandwidth at 1.2 GHz.
+     - moderate
+     - 12.0 GB/s on average, 19.2 GB/s in bursts and a 383 ns delivery
+       window for a tile, in the plan and the integration notes.
+     - document only
+   * - DR-53
+     - The timing budget table stayed at 1,000 ps, and the interface kept
+       500 ps for the reset ports where the 2.0 constraints bound them to
+       416 ps.
+     - minor
+     - An 833 ps column in the plan, and the 2.0 figure in the interface.
+     - sdc check of the 2.0 sign-off
+   * - DR-54
+     - The plan counted 257 slice flops (259), and said that the stall holds
+       the write queues, which take beats in stall cycles.
+     - minor
+     - Both sentences corrected.
+     - none needed
+   * - DR-55
+     - The IR scaling left out the SLVT leakage, and its figures were not
+       marked as estimates.
+     - minor
+     - Leakage added and the figures marked as estimates.
+     - IR check of the 2.0 sign-off
+   * - DR-56
+     - The plan's reason for an ungated slice held only while fill_valid was
+       in the enable.
+     - minor
+     - The entries are now clock gated from flop enables.
+     - clock gating report on the 2.0 layout
+   * - DR-57
+     - The committed 2.0 configuration's stall fault still ran make unit.
+     - minor
+     - It runs make r20-unit on the rebuilt 2.0 sources.
+     - faults check of the 2.0 sign-off
+   * - DR-58
+     - The first 2.0 sign-off failed LVS: 368 n-wells reached no tap,
+       because fill stayed out of the waist channels.
+     - serious
+     - The finish stage removes the channels before fill.
+     - lvs check of the 2.0 sign-off
+   * - DR-59
+     - The same run's views read res_ready into the result register's clock
+       gate 6.15 ps more pessimistic than the block at SS, beyond the view
+       check's 3 ps, where the flop paths of the group matched.
+     - moderate
+     - The repair gives every clock gate's enable 20 ps beyond its margin,
+       so that flops set the port groups' slack.
+     - view check at SS on the 2.0 layout
