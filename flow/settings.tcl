@@ -117,10 +117,12 @@ set routability_target [expr {$relayout ? 0.85 : 0.9}]
 # channels. Release 2.0's layouts overflowed gcell edges after the tree at
 # (91.2, 61.6), (90.1, 50.2) and (41 to 52, 50 to 54) um, in the waist of the
 # L where the window rows to pair 1 and the source banks' wires to the left
-# arm cross, and the router put its tightest places in the same band.
+# arm cross, and the router put its tightest places in the same band, down to
+# 38 um. The band stops one channel short of the source banks' row ends, whose
+# end caps a channel must not cover.
 set crowded_areas {}
 if {$layout_variant eq "2.0"} {
-  set crowded_areas {{32.4 43.2 112.32 68.04}}
+  set crowded_areas {{32.4 36.72 110.16 68.04}}
 }
 set crowded_channel_width 0.54
 set crowded_channel_pitch 5.4
