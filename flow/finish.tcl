@@ -9,12 +9,12 @@ read_mode_constraints func
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-# Open the channels of the crowded places
+# Open the channels of the crowded places and the supply pockets
 # Fill must close every row, or the n-well between two channels reaches no
 # tap.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-foreach area $crowded_areas {
+foreach area [concat $crowded_areas $supply_pockets] {
   lassign [lmap value $area { expr {round($value * $dbu)} }] x1 y1 x2 y2
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]

@@ -76,6 +76,12 @@ foreach area $crowded_areas {
   puts [format "Floorplan: %d channels of %.2f um across the crowded place %s" $channels $crowded_channel_width $area]
 }
 
+# Keep the weak supply pockets free
+foreach area $supply_pockets {
+  odb::dbBlockage_create $block {*}[lmap value $area { expr {round($value * $dbu)} }]
+  puts [format "Floorplan: supply pocket %s kept free" $area]
+}
+
 if {$relayout} {
   source flow/abstract_pins.tcl
 } else {

@@ -127,6 +127,18 @@ if {$layout_variant eq "2.0"} {
 set crowded_channel_width 0.54
 set crowded_channel_pitch 5.4
 
+# Weak supply pockets
+# Each box, in um, is kept free of cells up to the fill. The rows between
+# reference bank R3's halo and the notch are 5.9 um long, and their nearest
+# M5 straps fall in the halo on one side, so a cell at their left end sat
+# 5.2 um of M1 and M2 rail from its strap. In release 2.0's first sign-off a
+# clock buffer there read 2.83% of drop on VSS (limit 2%). The box ends beside
+# the rows' end caps.
+set supply_pockets {}
+if {$layout_variant eq "2.0"} {
+  set supply_pockets {{106.434 95.04 108.594 144.72}}
+}
+
 # Pin-dense cells
 # The AND-OR gates with eight or nine inputs crowd M2 with pins. In release
 # 1.2 the ring slots' OA332 gates left an M2 gcell edge over capacity at
