@@ -16,8 +16,8 @@ first 1.2 layout was judged, and DR-39 to DR-42 from the first 1.2 layouts
 and the first sign-off attempt. Rows DR-43 to DR-48 come from the review of
 the 1.2 GHz grade's limits and request, DR-49 to DR-57 from an independent
 review of the release 2.0 plan (the specification's Release 2.0 plan
-section), made while the first 2.0 layouts were being built, and DR-58 and
-DR-59 from the first 2.0 sign-off attempt.
+section), made while the first 2.0 layouts were being built, and DR-58 to
+DR-60 from the first 2.0 sign-offs.
 
 .. list-table::
    :header-rows: 1
@@ -504,3 +504,12 @@ DR-59 from the first 2.0 sign-off attempt.
      - The repair gives every clock gate's enable 20 ps beyond its margin,
        so that flops set the port groups' slack.
      - view check at SS on the 2.0 layout
+   * - DR-60
+     - The first whole 2.0 sign-off from a clean checkout (run u2) read 2.83%
+       of static drop on VSS against 2%, at a core_clk branch buffer and two
+       SRAM clock buffers at the left end of the 5.9 um rows between R3's
+       halo and the notch, 5.2 um of rail from the nearest M5 strap.
+     - serious
+     - A placement blockage keeps the first 2.16 um of those rows free up to
+       the fill.
+     - IR check of the 2.0 sign-off, run u3
