@@ -6,14 +6,16 @@ Design
 ======
 
 Ashtarak-GME (``ashtarak_gme``) is the AV1 global-motion candidate evaluator
-of one encoder core. It is a flat ASAP7 hard macro that runs at 1.0 GHz, and
-the chip places one copy in each of its eight encoder cores. Its outline is
+of one encoder core. It is a flat ASAP7 hard macro in two speed grades of one
+outline, at 1.0 GHz and at 1.2 GHz, and the chip places one copy in each of
+its eight encoder cores. Its outline is
 an L whose top-right notch holds the loop filter's SRAM stack. The ports,
 registers and transfer rules are given in the interface specification
 (Ashtarak-GME interface), and the design behind them in the Ashtarak-GME
 specification.
 
-These notes describe release 1.2. It has the function and registers of
+These notes describe release 1.2, the 1.0 GHz grade, and the section The
+1.2 GHz grade gives what differs in release 2.0. Release 1.2 has the function and registers of
 release 1.1 (the REJECTS register and the ID's revision 02, Ashtarak-GME
 interface, section Registers), laid out again with a buffer beside every
 port's pin and a wider hold margin at the SRAM inputs. The outline, the pins,
@@ -23,11 +25,185 @@ netlist, parasitics and timing views. Every cell is placed anew. Measured
 figures in these notes come from the release 1.2 sign-off run g2 (see
 Sign-off status).
 
+The 1.2 GHz grade
+=================
+
+Release 2.0 is the 1.2 GHz grade of release 1.2. It has the same function,
+registers, ID (0x474D4502), outline, pins and abstract (views/ashtarak_gme.lef
+equals views/1.2/ashtarak_gme.lef byte for byte), so the chip can place
+either grade in the same site. What it changes at the boundary is the clocks,
+the fill bandwidth that the DMA must supply, and the timing views. Inside, a
+two-entry register takes the fill port ahead of the write queues, and every
+cell is placed anew. The rest of these notes describes release 1.2 where this
+section gives no figure of its own, and the figures here come from run u3
+(see Sign-off status).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Grade
+     - Release
+     - core_clk
+     - axi_clk
+   * - 1.0 GHz
+     - 1.2 (views/1.2/), 1.1 and 1.0
+     - 1,000 ps
+     - 2,000 ps, 500 MHz
+   * - 1.2 GHz
+     - 2.0 (views/)
+     - 833 ps
+     - 1,666 ps, 600 MHz
+
+To place the 1.2 GHz grade, the chip must:
+
+- Run core_clk at 1.2 GHz (833 ps) and axi_clk at 600 MHz, divided by 2 from
+  it with aligned rising edges, so that the AXI4-Lite master keeps its 900 ps
+  within the 1,666 ps period.
+- Deliver 20% more fill bandwidth, because the block takes the same beats a
+  cycle at either clock: 12.0 GB/s on average over a pass, bursts of one
+  16-byte beat a cycle (19.2 GB/s), 96 GB/s for the eight blocks, and a tile's
+  320 beats within about 383 ns of its source request.
+- Rebalance its clock tree to the new timing views, and keep the two clock
+  pins within 20 ps of each other at every corner, as before.
+- Expect fill_ready to fall one cycle after a write queue that the next beat
+  needs becomes full, since the block now holds up to two beats at the port
+  (Ashtarak-GME interface, section Fill interface). No beat is dropped, and the fill
+  protocol is unchanged.
+
+Port budgets at 1.2 GHz
+-----------------------
+
+Every budget outside the block stays in picoseconds, so the share left inside
+shrinks with the period. Slacks are the block's worst at SS, extracted, from
+the project's view check, which also compares them with the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 20 20 20
+
+   * - Port group
+     - Clock
+     - Budget outside
+     - Left inside, 1.0 / 1.2 GHz
+     - Worst setup slack at SS
+   * - Fill inputs
+     - core_clk
+     - 450 ps
+     - 550 / 383 ps
+     - +49.5 ps
+   * - Fill request outputs
+     - core_clk
+     - 450 ps
+     - 550 / 383 ps
+     - +90.0 ps
+   * - Candidate inputs
+     - core_clk
+     - 400 ps
+     - 600 / 433 ps
+     - +77.3 ps
+   * - cand_ready
+     - core_clk
+     - 400 ps
+     - 600 / 433 ps
+     - +93.1 ps
+   * - res_ready
+     - core_clk
+     - 400 ps
+     - 600 / 433 ps
+     - +81.3 ps
+   * - Result outputs
+     - core_clk
+     - 400 ps
+     - 600 / 433 ps
+     - +124.6 ps
+   * - AXI4-Lite inputs
+     - axi_clk
+     - 900 ps
+     - 1,100 / 766 ps
+     - +163.5 ps
+   * - AXI4-Lite outputs
+     - axi_clk
+     - 900 ps
+     - 1,100 / 766 ps
+     - +298.7 ps
+   * - Scan inputs and outputs, functional mode
+     - core_clk
+     - 500 ps
+     - 500 / 333 ps
+     - +91.7 and +77.7 ps
+   * - core_rst_n and axi_rst_n to their synchronizers
+     - none
+     - wire bound
+     - 500 / 416 ps
+     - +226.6 and +340.4 ps
+
+The raw core_rst_n reaches cand_ready, fill_ready, fill_req_valid and
+res_valid within one core_clk period including the partner's budget, 833 ps
+in this grade, and the raw axi_rst_n the AXI handshake outputs within one
+axi_clk period.
+
+Pins, clocks and power at 1.2 GHz
+---------------------------------
+
+Every port keeps its buffer beside the pin. The largest input pin
+capacitance in the timing views is 1.18 fF at SS and 1.26 fF at FF
+(axi_wdata[24]), against 3.0 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Largest input pin capacitance, extracted
+     - SS
+     - FF
+   * - Clock pins (axi_clk)
+     - 0.79 fF
+     - 0.87 fF
+   * - Reset pins (core_rst_n)
+     - 0.80 fF
+     - 0.88 fF
+   * - Fill inputs (fill_data[111])
+     - 1.09 fF
+     - 1.17 fF
+   * - Candidate inputs (cand_params[4])
+     - 1.05 fF
+     - 1.13 fF
+   * - res_ready
+     - 0.83 fF
+     - 0.91 fF
+   * - AXI4-Lite inputs (axi_wdata[24])
+     - 1.18 fF
+     - 1.26 fF
+   * - Scan inputs (scan_in[2])
+     - 0.92 fF
+     - 0.99 fF
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Mean register arrival
+     - SS
+     - FF
+   * - core_clk, 14,500 registers
+     - 265.5 ps, skew 25.1 ps
+     - 158.3 ps, skew 18.8 ps
+   * - axi_clk, 118 registers
+     - 287.6 ps, skew 6.2 ps
+     - 160.8 ps, skew 6.3 ps
+   * - SRAM clock pins
+     - 281.9 to 297.7 ps
+     - 166.5 to 176.4 ps
+
+@POWER@
+
 Hand-off views
 ==============
 
 The block is handed off as the views below, all built from the signed-off
-routed layout. ``make r12-views`` writes release 1.2's into
+routed layout. ``make r20-views`` writes release 2.0's into
+``build/ashtarak_gme_r20/views/``, ``make r12-views`` release 1.2's into
 ``build/ashtarak_gme_r12/views/``, ``make eco-views`` release 1.1's into
 ``build/ashtarak_gme_eco/views/`` and ``make views`` release 1.0's into
 ``build/ashtarak_gme/views/`` (``BUILD=FOLDER`` moves the build folder). Each
@@ -65,21 +241,24 @@ view is rebuilt only when the content of its inputs changes.
        this file serves both corners.
    * - Functional constraints
      - ``ashtarak_gme_func.sdc``
-     - The functional mode, core_clk at 1.0 GHz and axi_clk divided by 2.
+     - The functional mode, core_clk at 1.0 GHz (1.2 GHz in release 2.0)
+       and axi_clk divided by 2.
    * - Scan shift constraints
      - ``ashtarak_gme_shift.sdc``
      - The scan shift mode, both clocks at 100 MHz in phase.
 
 The first line of the abstract and of each timing view names the make target
 that wrote it. The abstract and the two timing views are also kept in the
-repository, release 1.2's under ``views/``, release 1.1's under
-``views/1.1/`` and release 1.0's under ``views/1.0/``. ``make
-r12-release-views``, ``make eco-release-views`` and ``make
-release-views-1.0`` copy the built ones there, and the sign-off's rebuilt
+repository, release 2.0's under ``views/``, release 1.2's under
+``views/1.2/``, release 1.1's under ``views/1.1/`` and release 1.0's under
+``views/1.0/``. ``make r20-release-views``, ``make r12-release-views``,
+``make eco-release-views`` and ``make release-views-1.0`` copy the built
+ones there, and the sign-off's rebuilt
 check fails when a kept view differs from the one just built (Liberty
 figures may differ by 1% or 0.5 ps). The abstract of every release is the
-same file, and ``make r12-check_abstract`` compares release 1.2's with
-release 1.1's byte for byte. The layout, netlist, parasitics and constraints
+same file, and ``make r20-check_abstract`` and ``make r12-check_abstract``
+compare release 2.0's with release 1.2's and release 1.2's with release
+1.1's byte for byte. The layout, netlist, parasitics and constraints
 are not kept.
 
 ``make views`` first runs the floorplan check on the final layout and makes

@@ -200,6 +200,14 @@ set slew_margin 10
 # ones, which carry twice their wire in the filter pairs and the model unit.
 # With the kit's usual quarter thousands of gcells there overflow.
 set route_adjustments {M2 0.10 M3 0.05 M4 0.10 M5 0.05 M6 0.10 M7 0.05}
+# Release 2.0 keeps a twentieth on every layer. Its global routes met the
+# horizontal layers' tenth one gcell edge short after the tree at (91.2,
+# 61.6), (105.5, 56.4) and (14.3, 68.4) um, from one layout to the next, and
+# a wider band of channels did not clear them, while detailed routing has
+# ended with 0 violations on every 2.0 layout.
+if {$layout_variant eq "2.0"} {
+  set route_adjustments {M2 0.05 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
+}
 set route_iterations 100
 set route_bottom_layer M2
 set route_top_layer M7
