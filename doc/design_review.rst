@@ -17,7 +17,7 @@ and the first sign-off attempt. Rows DR-43 to DR-48 come from the review of
 the 1.2 GHz grade's limits and request, DR-49 to DR-57 from an independent
 review of the release 2.0 plan (the specification's Release 2.0 plan
 section), made while the first 2.0 layouts were being built, and DR-58 to
-DR-60 from the first 2.0 sign-offs.
+DR-61 from the first 2.0 sign-offs and layouts.
 
 .. list-table::
    :header-rows: 1
@@ -511,5 +511,15 @@ DR-60 from the first 2.0 sign-offs.
        halo and the notch, 5.2 um of rail from the nearest M5 strap.
      - serious
      - A placement blockage keeps the first 2.16 um of those rows free up to
-       the fill.
-     - IR check of the 2.0 sign-off, run u3
+       the fill, which brought VSS to 2.05%. Blocking the rows whole
+       overflowed global routing. Straps below M8 there remain to be tried.
+     - IR check of the 2.0 sign-off, run u3, still failing (open in
+       signoff/pending)
+   * - DR-61
+     - After the supply pocket, global routing after the tree overflowed one
+       gcell edge again, at (14.3, 68.4) um above the channels, and a band
+       of channels over the whole waist left one edge after the repair.
+     - moderate
+     - Release 2.0's global routing leaves a twentieth of every layer to the
+       detailed router instead of a tenth of the horizontal ones.
+     - route log, no overflow and 0 router violations, run u3

@@ -91,52 +91,52 @@ the project's view check, which also compares them with the views.
      - core_clk
      - 450 ps
      - 550 / 383 ps
-     - +49.5 ps
+     - +82.8 ps
    * - Fill request outputs
      - core_clk
      - 450 ps
      - 550 / 383 ps
-     - +90.0 ps
+     - +93.2 ps
    * - Candidate inputs
      - core_clk
      - 400 ps
      - 600 / 433 ps
-     - +77.3 ps
+     - +79.3 ps
    * - cand_ready
      - core_clk
      - 400 ps
      - 600 / 433 ps
-     - +93.1 ps
+     - +65.8 ps
    * - res_ready
      - core_clk
      - 400 ps
      - 600 / 433 ps
-     - +81.3 ps
+     - +82.0 ps
    * - Result outputs
      - core_clk
      - 400 ps
      - 600 / 433 ps
-     - +124.6 ps
+     - +106.7 ps
    * - AXI4-Lite inputs
      - axi_clk
      - 900 ps
      - 1,100 / 766 ps
-     - +163.5 ps
+     - +182.7 ps
    * - AXI4-Lite outputs
      - axi_clk
      - 900 ps
      - 1,100 / 766 ps
-     - +298.7 ps
+     - +307.5 ps
    * - Scan inputs and outputs, functional mode
      - core_clk
      - 500 ps
      - 500 / 333 ps
-     - +91.7 and +77.7 ps
+     - +86.5 and +54.1 ps
    * - core_rst_n and axi_rst_n to their synchronizers
      - none
      - wire bound
      - 500 / 416 ps
-     - +226.6 and +340.4 ps
+     - +252.2 and +346.3 ps
 
 The raw core_rst_n reaches cand_ready, fill_ready, fill_req_valid and
 res_valid within one core_clk period including the partner's budget, 833 ps
@@ -147,8 +147,8 @@ Pins, clocks and power at 1.2 GHz
 ---------------------------------
 
 Every port keeps its buffer beside the pin. The largest input pin
-capacitance in the timing views is 1.18 fF at SS and 1.26 fF at FF
-(axi_wdata[24]), against 3.0 fF.
+capacitance in the timing views is 1.21 fF at SS and 1.29 fF at FF
+(fill_data[24]), against 3.0 fF.
 
 .. list-table::
    :header-rows: 1
@@ -158,24 +158,24 @@ capacitance in the timing views is 1.18 fF at SS and 1.26 fF at FF
      - SS
      - FF
    * - Clock pins (axi_clk)
-     - 0.79 fF
-     - 0.87 fF
-   * - Reset pins (core_rst_n)
-     - 0.80 fF
-     - 0.88 fF
-   * - Fill inputs (fill_data[111])
-     - 1.09 fF
-     - 1.17 fF
-   * - Candidate inputs (cand_params[4])
-     - 1.05 fF
-     - 1.13 fF
+     - 0.84 fF
+     - 0.92 fF
+   * - Reset pins (axi_rst_n)
+     - 0.85 fF
+     - 0.92 fF
+   * - Fill inputs (fill_data[24])
+     - 1.21 fF
+     - 1.29 fF
+   * - Candidate inputs (cand_params[56])
+     - 1.10 fF
+     - 1.18 fF
    * - res_ready
      - 0.83 fF
      - 0.91 fF
-   * - AXI4-Lite inputs (axi_wdata[24])
-     - 1.18 fF
-     - 1.26 fF
-   * - Scan inputs (scan_in[2])
+   * - AXI4-Lite inputs (axi_wdata[15])
+     - 1.17 fF
+     - 1.25 fF
+   * - Scan inputs (scan_in[6])
      - 0.92 fF
      - 0.99 fF
 
@@ -187,16 +187,23 @@ capacitance in the timing views is 1.18 fF at SS and 1.26 fF at FF
      - SS
      - FF
    * - core_clk, 14,500 registers
-     - 265.5 ps, skew 25.1 ps
-     - 158.3 ps, skew 18.8 ps
+     - 270.7 ps, skew 37.0 ps
+     - 159.4 ps, skew 21.8 ps
    * - axi_clk, 118 registers
-     - 287.6 ps, skew 6.2 ps
-     - 160.8 ps, skew 6.3 ps
+     - 302.8 ps, skew 7.1 ps
+     - 169.0 ps, skew 6.6 ps
    * - SRAM clock pins
-     - 281.9 to 297.7 ps
-     - 166.5 to 176.4 ps
+     - 290.3 to 298.0 ps
+     - 169.0 to 178.4 ps
 
-@POWER@
+Power on the sustained workload at TT and 1.2 GHz is 76.43 mW, against
+62.81 mW for release 1.2 at 1.0 GHz. A scored block takes 32.05 cycles, so it
+costs 76.43 mW x 32.05 x 0.833 ns = 2.04 nJ, against 2.01 nJ in release 1.2.
+The static IR drop with each SRAM at 3.6 mW is 1.76% on VDD and 2.05% on VSS,
+over the 2% limit at the left end of the short rows between reference bank
+R3 and the notch (see Sign-off status). All three figures are estimates,
+because the SRAM has a typical view only. The block's own drop comes on top
+of the chip's share of the budget.
 
 Hand-off views
 ==============
@@ -866,21 +873,26 @@ instance path.
 Sign-off status
 ===============
 
-``make signoff`` from a clean checkout of commit c7cce42 rebuilt release 1.0
-to its routed database, built release 1.2 to GDS and its views and ended with
-SIGNOFF PASS on the release 1.2 configuration (run g2), with its frozen check
-of pins, pin order, outline and ports against the routed 1.0 database
-passing, the committed views equal to the built ones, and every project
-check of the 1.2 layout passing: the floorplan check with the port buffers
-and no shape in the notch, the view check, the abstract against release
-1.1's, the SRAM input hold, clock trees and clock gating, crossings with
-20 ps of pin skew, stall paths, SLVT share, scan shift and the reset check.
-The release sign-off of release 1.2 on the same build gave SIGNOFF PASS (run
-v3), and the whole sign-offs of releases 1.0 and 1.1 at the release commit
-gave SIGNOFF PASS (runs h1 and h2). In those two runs the project's view
-check failed the earlier releases' views on the fill inputs' hold (+2.14 ps
-optimistic at SS), as listed in ``signoff/pending``. The README names the
-release commit.
+Release 2.0 is not signed off. ``make signoff`` from a clean checkout of
+commit ecef923 (run u3) rebuilt release 1.2 to its routed DEF, built release
+2.0 to GDS and its views, and passed every check of the sign-off command but
+static IR, which reads 2.05% on VSS against 2%. The frozen check of pins, pin
+order, outline and ports against release 1.2's routed DEF passed, the
+committed views equal the built ones, and setup and hold are met at 833 ps at
+both corners. Of the project's checks on the 2.0 layout, the clock report
+fails axi_clk's mean insertion at SS, 302.8 ps against 300 ps, and every other
+one passed. Both misses stand in ``signoff/pending``. If you integrate this
+grade before they are closed, allow for the VSS drop in the chip's IR budget
+and for the axi_clk insertion in the tree's balance (the timing views carry
+it).
+
+Release 1.2 is signed off: ``make signoff`` from a clean checkout of commit
+c7cce42 gave SIGNOFF PASS (run g2), its release sign-off SIGNOFF PASS (run
+v3), and ``make signoff-1.2`` from a clean checkout beside run u3 @U4_VERDICT@
+(run u4). Releases 1.0 and 1.1 were signed off at the release 1.2 commit
+(runs h1 and h2), where the project's view check failed their views on the
+fill inputs' hold (+2.14 ps optimistic at SS), as listed in
+``signoff/pending``.
 
 The following is not covered by the sign-off:
 
