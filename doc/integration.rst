@@ -888,7 +888,7 @@ it).
 
 Release 1.2 is signed off: ``make signoff`` from a clean checkout of commit
 c7cce42 gave SIGNOFF PASS (run g2), its release sign-off SIGNOFF PASS (run
-v3), and ``make signoff-1.2`` from a clean checkout beside run u3 @U4_VERDICT@
+v3), and ``make signoff-1.2`` from a clean checkout beside run u3 gave SIGNOFF PASS
 (run u4). Releases 1.0 and 1.1 were signed off at the release 1.2 commit
 (runs h1 and h2), where the project's view check failed their views on the
 fill inputs' hold (+2.14 ps optimistic at SS), as listed in

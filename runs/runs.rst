@@ -182,6 +182,51 @@ is the design area (cells and macros) in square micrometres.
      - 0
      - 0
      - 14,302
+   * - t1
+     - 8d57529
+     - release 1.2's sources at 833 ps, to the final report (t1b)
+     - +32.3 (flow's final report)
+     - 0
+     - +8.1 / +4.4 (flow's final report)
+     - 1 edge (t1a), 0 (t1b)
+     - 0 (t1b)
+     - 14,242 after the tree (t1a)
+   * - u1
+     - a8116d6 to 574a39b
+     - 2.0 layouts, and a first sign-off stopped after coverage
+     - +41.3 to +62.3 (flow's reports)
+     - 0
+     - +8.4 at FF (flow's final report)
+     - 1 to 7 edges, then 0
+     - 0
+     - not measured
+   * - u2
+     - b744b6b
+     - make signoff of release 2.0 from a clean checkout, SIGNOFF FAIL (ir)
+     - +53.7 (extracted)
+     - 0
+     - +24.9 / +8.1 (extracted)
+     - 0
+     - 0
+     - 14,393
+   * - u3
+     - ecef923
+     - make signoff of release 2.0 from a clean checkout, SIGNOFF FAIL (ir), clock report fails
+     - +73.3 (extracted)
+     - 0
+     - +22.9 / +8.6 (extracted)
+     - 0
+     - 0
+     - 14,351
+   * - u4
+     - ad5e158
+     - make signoff-1.2 from a clean checkout beside u3, SIGNOFF PASS
+     - +114.0 (extracted)
+     - 0
+     - +17.5 / +6.8 (extracted)
+     - 0
+     - 0
+     - 14,302
 
 Records:
 
@@ -202,3 +247,7 @@ Records:
 * `g2: sign-off of release 1.2 from a clean checkout <g2_signoff_1_2.rst>`_
 * `h1 and h2: whole sign-offs of releases 1.0 and 1.1 at the release commit <h1_h2_earlier_releases.rst>`_
 * `v3: release 1.2 <v3_release_1_2.rst>`_
+* `t1: release 1.2's sources at 833 ps <t1_trial_833.rst>`_
+* `u1: release 2.0 layouts and the first sign-off attempt <u1_layouts_2_0.rst>`_
+* `u2: first whole sign-off of release 2.0 from a clean checkout <u2_signoff_2_0_ir.rst>`_
+* `u3 and u4: sign-off of release 2.0, and release 1.2's whole sign-off beside it <u3_u4_signoff_2_0.rst>`_

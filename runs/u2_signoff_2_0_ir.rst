@@ -1,5 +1,5 @@
 u2: first whole sign-off of release 2.0 from a clean checkout
-============================================================
+=============================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
 b744b6b with an empty build folder, four layout threads and six sign-off
