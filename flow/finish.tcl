@@ -13,9 +13,8 @@ source $platform/setRC.tcl
 # Fill must close every row, or the n-well between two channels reaches no
 # tap.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 foreach area [concat $crowded_areas $supply_pockets] {
-  lassign [lmap value $area { expr {round($value * $dbu)} }] x1 y1 x2 y2
+  lassign [database_units $area] x1 y1 x2 y2
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {

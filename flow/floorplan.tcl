@@ -54,8 +54,7 @@ source $platform/openRoad/make_tracks.tcl
 # Block the notch
 # The notch lies outside the die, and is also blocked for placement and on
 # every routing layer, so that no step puts anything there.
-set notch_box [list [expr {round($notch_left * $dbu)}] [expr {round($notch_bottom * $dbu)}] \
-  [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+set notch_box [database_units [list $notch_left $notch_bottom $die_width $die_height]]
 odb::dbBlockage_create $block {*}$notch_box
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
@@ -69,8 +68,7 @@ foreach area $crowded_areas {
   lassign $area x1 y1 x2 y2
   set channels 0
   for {set x [expr {$x1 + $crowded_channel_pitch / 2}]} {$x + $crowded_channel_width <= $x2} {set x [expr {$x + $crowded_channel_pitch}]} {
-    odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($y1 * $dbu)}] \
-      [expr {round(($x + $crowded_channel_width) * $dbu)}] [expr {round($y2 * $dbu)}]
+    odb::dbBlockage_create $block {*}[database_units [list $x $y1 [expr {$x + $crowded_channel_width}] $y2]]
     incr channels
   }
   puts [format "Floorplan: %d channels of %.2f um across the crowded place %s" $channels $crowded_channel_width $area]
@@ -78,7 +76,7 @@ foreach area $crowded_areas {
 
 # Keep the weak supply pockets free
 foreach area $supply_pockets {
-  odb::dbBlockage_create $block {*}[lmap value $area { expr {round($value * $dbu)} }]
+  odb::dbBlockage_create $block {*}[database_units $area]
   puts [format "Floorplan: supply pocket %s kept free" $area]
 }
 

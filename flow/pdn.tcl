@@ -46,3 +46,63 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# Copy straps into the added boxes
+# A strap is copied with every via and fill shape that lies within its width
+# and the box's height, and the strap itself is cut to the box's height.
+set tech [ord::get_db_tech]
+set m5 [$tech findLayer M5]
+foreach item $added_straps {
+  lassign [database_units $item] x1 y1 x2 y2 shift
+  foreach layer {M3 M5} {
+    set step [lindex [[$block findTrackGrid [$tech findLayer $layer]] getGridPatternX 0] 2]
+    if {$shift % $step != 0} {
+      error "added straps $item: the shift is not a multiple of the $layer track pitch"
+    }
+  }
+  set copies 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps {}
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box xMin] >= $x1 && [$box xMax] <= $x2
+            && [$box yMin] < $y2 && [$box yMax] > $y1} {
+          lappend straps [list $wire $box]
+        }
+      }
+    }
+    foreach strap $straps {
+      lassign $strap wire box
+      set left [$box xMin]
+      set right [$box xMax]
+      if {$left + $shift < $x1 || $right + $shift > $x2} {
+        error "added straps $item: the copy of the $net_name strap at [expr {double($left) / $dbu}] um leaves the box"
+      }
+      odb::dbSBox_create $wire $m5 [expr {$left + $shift}] [expr {max([$box yMin], $y1)}] \
+        [expr {$right + $shift}] [expr {min([$box yMax], $y2)}] STRIPE
+      foreach shape [$wire getWires] {
+        if {$shape eq $box || [$shape xMin] < $left || [$shape xMax] > $right
+            || [$shape yMin] < $y1 || [$shape yMax] > $y2} {
+          continue
+        }
+        if {[$shape isVia]} {
+          set via [$shape getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$shape getTechVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $wire $via [expr {$x + $shift}] $y [$shape getWireShapeType]
+        } elseif {[$shape getTechLayer] ne $m5} {
+          odb::dbSBox_create $wire [$shape getTechLayer] [expr {[$shape xMin] + $shift}] [$shape yMin] \
+            [expr {[$shape xMax] + $shift}] [$shape yMax] [$shape getWireShapeType]
+        }
+      }
+      incr copies
+    }
+  }
+  if {$copies == 0} {
+    error "added straps $item: no M5 strap in the box"
+  }
+  puts [format "Power grid: %d M5 straps copied by %.3f um in %s" $copies [expr {double($shift) / $dbu}] [lrange $item 0 3]]
+}

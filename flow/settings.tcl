@@ -139,6 +139,19 @@ if {$layout_variant eq "2.0"} {
   set supply_pockets {{106.434 95.04 108.594 144.72}}
 }
 
+# Added straps
+# Each box, in um, gets a copy of every M5 strap in it, with the vias that
+# join it to the rails and to M6, moved along the rows by the shift, in um,
+# which must keep the vias on the M3 and M5 tracks' grid. In release 2.0's
+# first sign-off with the pocket, the cells in the rows beside the notch read
+# up to 2.4 mV more than those beside the rows' one M5 pair, at their right
+# end. The copy puts a second pair in the pocket, so that no cell there lies
+# farther than 1.5 um from a strap.
+set added_straps {}
+if {$layout_variant eq "2.0"} {
+  set added_straps {{106.434 95.04 112.32 144.72 -3.024}}
+}
+
 # Pin-dense cells
 # The AND-OR gates with eight or nine inputs crowd M2 with pins. In release
 # 1.2 the ring slots' OA332 gates left an M2 gcell edge over capacity at
@@ -172,7 +185,12 @@ set sram_buffer_at_branch $relayout
 set srams_per_branch 2
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set balance_corner fast
-set balance_tolerance 4
+# Delay buffers go in while axi_clk's mean register arrival at the balance
+# corner is at least the tolerance, in ps, ahead of core_clk's. In release
+# 2.0's first sign-off the loop stopped with axi_clk 2.7 ps late on placement
+# estimates, and the routed tree had it 9.6 ps late at FF and at 302.8 ps at
+# SS, over the clock plan's 300 ps, so release 2.0 stops one buffer sooner.
+set balance_tolerance [expr {$layout_variant eq "2.0" ? 12 : 4}]
 
 # Timing repair
 # Every SRAM input asks 50 ps of hold in its own view; the margin comes on

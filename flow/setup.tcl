@@ -138,6 +138,12 @@ proc check_supplies {} {
   }
 }
 
+# Convert lengths to database units
+proc database_units {lengths} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lmap length $lengths { expr {round($length * $dbu)} }
+}
+
 # Add the clock gates' setup margin for the repair
 # A clock pin's uncertainty replaces the clock's for the checks at that pin.
 proc add_gate_margin {} {
