@@ -16,8 +16,9 @@ first 1.2 layout was judged, and DR-39 to DR-42 from the first 1.2 layouts
 and the first sign-off attempt. Rows DR-43 to DR-48 come from the review of
 the 1.2 GHz grade's limits and request, DR-49 to DR-57 from an independent
 review of the release 2.0 plan (the specification's Release 2.0 plan
-section), made while the first 2.0 layouts were being built, and DR-58 to
-DR-61 from the first 2.0 sign-offs and layouts.
+section), made while the first 2.0 layouts were being built, DR-58 to
+DR-61 from the first 2.0 sign-offs and layouts, and DR-62 to DR-65 from the
+trials of run w1 and the release 2.0 unit benches.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +454,8 @@ DR-61 from the first 2.0 sign-offs and layouts.
      - moderate
      - The interface specification states the 2.0 port rule: the block takes
        up to two beats ahead of the queues.
-     - interface specification only; no bench monitors the 2.0 rule
+     - fill port bench in r20-unit, which fails when fill_ready stays high
+       on a full slice
    * - DR-52
      - The plan gave the chip no fill bandwidth at 1.2 GHz.
      - moderate
@@ -511,10 +513,10 @@ DR-61 from the first 2.0 sign-offs and layouts.
        halo and the notch, 5.2 um of rail from the nearest M5 strap.
      - serious
      - A placement blockage keeps the first 2.16 um of those rows free up to
-       the fill, which brought VSS to 2.05%. Blocking the rows whole
-       overflowed global routing. Straps below M8 there remain to be tried.
-     - IR check of the 2.0 sign-off, run u3, still failing (open in
-       signoff/pending)
+       the fill, which brought VSS to 2.05% (run u3). Blocking the rows whole
+       overflowed global routing. The floorplan now copies the rows' M5 pair
+       and its vias into that blockage, 3.024 um to the left.
+     - IR check of the 2.0 sign-off, VSS 1.86% and VDD 1.73%, runs w1 and w2
    * - DR-61
      - After the supply pocket, global routing after the tree overflowed one
        gcell edge again, at (14.3, 68.4) um above the channels, and a band
@@ -523,3 +525,44 @@ DR-61 from the first 2.0 sign-offs and layouts.
      - Release 2.0's global routing leaves a twentieth of every layer to the
        detailed router instead of a tenth of the horizontal ones.
      - route log, no overflow and 0 router violations, run u3
+   * - DR-62
+     - axi_clk's delay buffers stopped with its mean arrival 2.7 ps after
+       core_clk's at FF on placement estimates, and the routed tree came out
+       about 10 ps later, so axi_clk arrived at 302.8 ps at SS against the
+       clock plan's 300 ps (run u3).
+     - minor
+     - Release 2.0 stops the buffers once axi_clk is less than 12 ps ahead
+       on the estimate, one buffer sooner.
+     - clock report, 280.5 ps at SS, trees 11.2 and -2.9 ps apart, runs w1
+       and w2
+   * - DR-63
+     - The port slice loads the beat offered in the edges between core_rst_n
+       falling and the synchronized reset acting, because fill_ready is its
+       flop ANDed with the raw reset at the port only, and the fill unit of
+       release 1.2 does the same through its own ready. The port shows no
+       transfer, and the words reach at most the slot that the reset drops.
+     - minor
+     - Left as it is. The fill port bench counts those beats (about four a
+       run) and checks their words like any others.
+     - fill port bench in r20-unit
+   * - DR-64
+     - The specification gave a source word's address as 128 s + (w div 2),
+       but the bank port and the gather put the slot at address bit 6.
+     - minor
+     - The specification gives 64 s + (w div 2).
+     - fill port bench in r20-unit, which checks every bank write's address
+   * - DR-65
+     - Three control mutants survive the 2.0 sign-off. The block walker's
+       index mutant changes nothing, because the index wraps from 15 to 0
+       anyway. The vertical filter's valid bit differs only after a
+       synchronized reset shorter than two cycles, and a bank queue's slot
+       tag only in a full queue held by a stall across a change of slot,
+       which needs a lost read.
+     - minor
+     - The bank port and vertical filter unit benches test those two rules,
+       and make r20-unit plants each mutant as a patch. The first was shown
+       equivalent on its module in a one-off run of the equivalence
+       checker, with a wrong variant seen failing, which the project does
+       not keep.
+     - r20-unit; the sign-off's mutants figure stays at 17 of 20, since unit
+       benches do not count there

@@ -35,7 +35,7 @@ either grade in the same site. What it changes at the boundary is the clocks,
 the fill bandwidth that the DMA must supply, and the timing views. Inside, a
 two-entry register takes the fill port ahead of the write queues, and every
 cell is placed anew. The rest of these notes describes release 1.2 where this
-section gives no figure of its own, and the figures here come from run u3
+section gives no figure of its own, and the figures here come from run w2
 (see Sign-off status).
 
 .. list-table::
@@ -91,52 +91,52 @@ the project's view check, which also compares them with the views.
      - core_clk
      - 450 ps
      - 550 / 383 ps
-     - +82.8 ps
+     - +79.8 ps
    * - Fill request outputs
      - core_clk
      - 450 ps
      - 550 / 383 ps
-     - +93.2 ps
+     - +100.5 ps
    * - Candidate inputs
      - core_clk
      - 400 ps
      - 600 / 433 ps
-     - +79.3 ps
+     - +75.4 ps
    * - cand_ready
      - core_clk
      - 400 ps
      - 600 / 433 ps
-     - +65.8 ps
+     - +89.1 ps
    * - res_ready
      - core_clk
      - 400 ps
      - 600 / 433 ps
-     - +82.0 ps
+     - +85.9 ps
    * - Result outputs
      - core_clk
      - 400 ps
      - 600 / 433 ps
-     - +106.7 ps
+     - +114.7 ps
    * - AXI4-Lite inputs
      - axi_clk
      - 900 ps
      - 1,100 / 766 ps
-     - +182.7 ps
+     - +248.3 ps
    * - AXI4-Lite outputs
      - axi_clk
      - 900 ps
      - 1,100 / 766 ps
-     - +307.5 ps
+     - +323.9 ps
    * - Scan inputs and outputs, functional mode
      - core_clk
      - 500 ps
      - 500 / 333 ps
-     - +86.5 and +54.1 ps
+     - +90.7 and +72.4 ps
    * - core_rst_n and axi_rst_n to their synchronizers
      - none
      - wire bound
      - 500 / 416 ps
-     - +252.2 and +346.3 ps
+     - +264.6 and +346.1 ps
 
 The raw core_rst_n reaches cand_ready, fill_ready, fill_req_valid and
 res_valid within one core_clk period including the partner's budget, 833 ps
@@ -147,8 +147,8 @@ Pins, clocks and power at 1.2 GHz
 ---------------------------------
 
 Every port keeps its buffer beside the pin. The largest input pin
-capacitance in the timing views is 1.21 fF at SS and 1.29 fF at FF
-(fill_data[24]), against 3.0 fF.
+capacitance in the timing views is 1.19 fF at SS and 1.27 fF at FF
+(fill_data[19]), against 3.0 fF.
 
 .. list-table::
    :header-rows: 1
@@ -157,27 +157,27 @@ capacitance in the timing views is 1.21 fF at SS and 1.29 fF at FF
    * - Largest input pin capacitance, extracted
      - SS
      - FF
-   * - Clock pins (axi_clk)
+   * - Clock pins (core_clk)
      - 0.84 fF
      - 0.92 fF
    * - Reset pins (axi_rst_n)
      - 0.85 fF
-     - 0.92 fF
-   * - Fill inputs (fill_data[24])
-     - 1.21 fF
-     - 1.29 fF
-   * - Candidate inputs (cand_params[56])
-     - 1.10 fF
-     - 1.18 fF
+     - 0.93 fF
+   * - Fill inputs (fill_data[19])
+     - 1.19 fF
+     - 1.27 fF
+   * - Candidate inputs (cand_params[53])
+     - 1.08 fF
+     - 1.15 fF
    * - res_ready
-     - 0.83 fF
-     - 0.91 fF
-   * - AXI4-Lite inputs (axi_wdata[15])
-     - 1.17 fF
-     - 1.25 fF
-   * - Scan inputs (scan_in[6])
-     - 0.92 fF
-     - 0.99 fF
+     - 0.79 fF
+     - 0.87 fF
+   * - AXI4-Lite inputs (axi_wdata[19])
+     - 1.16 fF
+     - 1.23 fF
+   * - Scan inputs (scan_in[7])
+     - 0.88 fF
+     - 0.96 fF
 
 .. list-table::
    :header-rows: 1
@@ -187,23 +187,22 @@ capacitance in the timing views is 1.21 fF at SS and 1.29 fF at FF
      - SS
      - FF
    * - core_clk, 14,500 registers
-     - 270.7 ps, skew 37.0 ps
-     - 159.4 ps, skew 21.8 ps
+     - 269.2 ps, skew 30.0 ps
+     - 159.9 ps, skew 20.3 ps
    * - axi_clk, 118 registers
-     - 302.8 ps, skew 7.1 ps
-     - 169.0 ps, skew 6.6 ps
+     - 280.5 ps, skew 6.3 ps
+     - 157.0 ps, skew 4.7 ps
    * - SRAM clock pins
-     - 290.3 to 298.0 ps
-     - 169.0 to 178.4 ps
+     - 279.7 to 293.2 ps
+     - 165.5 to 174.3 ps
 
-Power on the sustained workload at TT and 1.2 GHz is 76.43 mW, against
+Power on the sustained workload at TT and 1.2 GHz is 76.28 mW, against
 62.81 mW for release 1.2 at 1.0 GHz. A scored block takes 32.05 cycles, so it
-costs 76.43 mW x 32.05 x 0.833 ns = 2.04 nJ, against 2.01 nJ in release 1.2.
-The static IR drop with each SRAM at 3.6 mW is 1.76% on VDD and 2.05% on VSS,
-over the 2% limit at the left end of the short rows between reference bank
-R3 and the notch (see Sign-off status). All three figures are estimates,
-because the SRAM has a typical view only. The block's own drop comes on top
-of the chip's share of the budget.
+costs 76.28 mW x 32.05 x 0.833 ns = 2.04 nJ, against 2.01 nJ in release 1.2.
+The static IR drop with each SRAM at 3.6 mW is 1.73% on VDD and 1.86% on VSS,
+against 2%. All three figures are estimates, because the SRAM has a typical
+view only. The block's own drop comes on top of the chip's share of the
+budget.
 
 Hand-off views
 ==============
@@ -873,18 +872,13 @@ instance path.
 Sign-off status
 ===============
 
-Release 2.0 is not signed off. ``make signoff`` from a clean checkout of
-commit ecef923 (run u3) rebuilt release 1.2 to its routed DEF, built release
-2.0 to GDS and its views, and passed every check of the sign-off command but
-static IR, which reads 2.05% on VSS against 2%. The frozen check of pins, pin
-order, outline and ports against release 1.2's routed DEF passed, the
-committed views equal the built ones, and setup and hold are met at 833 ps at
-both corners. Of the project's checks on the 2.0 layout, the clock report
-fails axi_clk's mean insertion at SS, 302.8 ps against 300 ps, and every other
-one passed. Both misses stand in ``signoff/pending``. If you integrate this
-grade before they are closed, allow for the VSS drop in the chip's IR budget
-and for the axi_clk insertion in the tree's balance (the timing views carry
-it).
+Release 2.0 is signed off. ``make signoff`` from a clean checkout of commit
+3acbe9b (run w2) rebuilt release 1.2 to its routed DEF, built release 2.0 to
+GDS and its views, and gave SIGNOFF PASS, with the frozen check of pins, pin
+order, outline and ports against release 1.2's routed DEF, the committed
+views equal to the built ones, and setup and hold met at 833 ps at both
+corners. Every project check on the 2.0 layout passed, and ``make release``
+on the same build gave SIGNOFF PASS with the release bars (run w3).
 
 Release 1.2 is signed off: ``make signoff`` from a clean checkout of commit
 c7cce42 gave SIGNOFF PASS (run g2), its release sign-off SIGNOFF PASS (run

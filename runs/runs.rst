@@ -227,6 +227,33 @@ is the design area (cells and macros) in square micrometres.
      - 0
      - 0
      - 14,302
+   * - w1
+     - 2131e57 with the changes of 16ae44b
+     - five 2.0 layouts for the VSS drop and axi_clk's insertion, two to GDS and the IR check
+     - +55.9 and +70.0 (flow's final report)
+     - 0
+     - +8.4 and +7.5 at FF (flow's final report)
+     - 1 or 2 edges (three layouts), 0 (two)
+     - 0
+     - not measured
+   * - w2
+     - 3acbe9b
+     - make signoff of release 2.0 from a clean checkout, SIGNOFF PASS
+     - +74.3 (extracted)
+     - 0
+     - +26.0 / +7.9 (extracted)
+     - 0
+     - 0
+     - 14,332
+   * - w3
+     - 3acbe9b
+     - make release on w2's build, SIGNOFF PASS
+     - +74.3 (extracted)
+     - 0
+     - +26.0 / +7.9 (extracted)
+     - 0
+     - 0
+     - 14,332
 
 Records:
 
@@ -251,3 +278,5 @@ Records:
 * `u1: release 2.0 layouts and the first sign-off attempt <u1_layouts_2_0.rst>`_
 * `u2: first whole sign-off of release 2.0 from a clean checkout <u2_signoff_2_0_ir.rst>`_
 * `u3 and u4: sign-off of release 2.0, and release 1.2's whole sign-off beside it <u3_u4_signoff_2_0.rst>`_
+* `w1: release 2.0 trials for the VSS drop and axi_clk's insertion <w1_ir_axi_trials.rst>`_
+* `w2 and w3: sign-off and release sign-off of release 2.0 <w2_w3_signoff_2_0.rst>`_

@@ -18,19 +18,19 @@ ashtarak_gme,wire_length_um,746795
 ashtarak_gme_1200,bench_block_cycles,32.05
 ashtarak_gme_1200,bench_workload_end_ns,435843
 ashtarak_gme_1200,bench_workload_start_ns,86.6
-ashtarak_gme_1200,cell_area_um2,10138
+ashtarak_gme_1200,cell_area_um2,10118.1
 ashtarak_gme_1200,core_area_um2,26481.9
 ashtarak_gme_1200,die_area_um2,27919
 ashtarak_gme_1200,excepted_endpoints,62
 ashtarak_gme_1200,exceptions,6
-ashtarak_gme_1200,hold_slack_ns,0.008608
+ashtarak_gme_1200,hold_slack_ns,0.00787
 ashtarak_gme_1200,max_delays_ns,12.915
 ashtarak_gme_1200,period_ns,0.833
-ashtarak_gme_1200,power_mw,76.4341
-ashtarak_gme_1200,setup_slack_ns,0.073313
+ashtarak_gme_1200,power_mw,76.2763
+ashtarak_gme_1200,setup_slack_ns,0.074304
 ashtarak_gme_1200,synth_cells,50203
 ashtarak_gme_1200,timed_endpoints,59740
-ashtarak_gme_1200,wire_length_um,777083
+ashtarak_gme_1200,wire_length_um,770268
 ashtarak_gme_eco,bench_block_cycles,32.05
 ashtarak_gme_eco,bench_workload_end_ns,523221
 ashtarak_gme_eco,bench_workload_start_ns,104
