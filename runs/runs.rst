@@ -254,6 +254,15 @@ is the design area (cells and macros) in square micrometres.
      - 0
      - 0
      - 14,332
+   * - w4
+     - 9d1a28c
+     - make signoff-1.2 from a clean checkout after w3, SIGNOFF PASS
+     - +114.0 (extracted)
+     - 0
+     - +17.5 / +6.8 (extracted)
+     - 0
+     - 0
+     - 14,302
 
 Records:
 
@@ -279,4 +288,4 @@ Records:
 * `u2: first whole sign-off of release 2.0 from a clean checkout <u2_signoff_2_0_ir.rst>`_
 * `u3 and u4: sign-off of release 2.0, and release 1.2's whole sign-off beside it <u3_u4_signoff_2_0.rst>`_
 * `w1: release 2.0 trials for the VSS drop and axi_clk's insertion <w1_ir_axi_trials.rst>`_
-* `w2 and w3: sign-off and release sign-off of release 2.0 <w2_w3_signoff_2_0.rst>`_
+* `w2 to w4: sign-off and release sign-off of release 2.0, and release 1.2's sign-off <w2_w3_signoff_2_0.rst>`_

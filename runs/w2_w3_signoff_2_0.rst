@@ -1,5 +1,5 @@
-w2 and w3: sign-off and release sign-off of release 2.0
-=======================================================
+w2 to w4: sign-off and release sign-off of release 2.0, and release 1.2's sign-off
+=================================================================================
 
 w2. ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` ran in a fresh
 clone of commit 3acbe9b with an empty build folder and four layout threads,
@@ -81,6 +81,13 @@ minutes, and compared the figures with the record that w2 wrote::
      - 777,083 um
      - 770,268 um
 
-Not run on this commit: release 1.2's whole sign-off, which last ran at
-ad5e158 (run u4). The layout scripts that it shares changed after that, and
-``make check-1.2`` on them gives the released routed DEF.
+w4. ``make signoff-1.2 SIGNOFF_JOBS=8`` then ran alone in a fresh clone of
+commit 9d1a28c, which holds w2's record, in 45 minutes. It rebuilt release
+1.2 to its routed DEF (checksum d0cd12be, as released) and its views::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ashtarak_gme_r12: 32 passed; not applicable: antenna, levels
+
+Every project check on the 1.2 layout passed (core_clk skew 38.3 ps at SS,
+SLVT 2.1%, the abstract equal to views/1.1's), so the layout scripts shared
+with release 2.0 left release 1.2 as released.
