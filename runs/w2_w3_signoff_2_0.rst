@@ -1,5 +1,5 @@
 w2 to w4: sign-off and release sign-off of release 2.0, and release 1.2's sign-off
-=================================================================================
+==================================================================================
 
 w2. ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` ran in a fresh
 clone of commit 3acbe9b with an empty build folder and four layout threads,
