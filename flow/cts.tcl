@@ -1,6 +1,7 @@
 # Clock tree and timing repair
 
 source flow/setup.tcl
+source flow/spares.tcl
 
 # Read placement
 read_db $build/place/place.odb
@@ -177,6 +178,9 @@ puts [format "Clock tree: %d delay buffers on axi_clk, %.1f ps from core_clk at 
 # Repair clock nets and legalize
 repair_clock_nets
 detailed_placement
+if {$metal_fixes} {
+  hold_spares
+}
 
 # Time ports from the tree
 # The port budgets count from the mean clock arrival at the registers, which

@@ -37,7 +37,7 @@ check_antennas -report_file $build/final/antenna.rpt
 # router's patches.
 write_db $build/final/final.odb
 write_def $build/final/final.def
-write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_L] $build/final/final.v
+write_verilog -remove_cells [concat $fill_cells $decap_cells TAPCELL_ASAP7_75t_L] $build/final/final.v
 write_sdc $build/final/final.sdc
 
 # Extract parasitics
@@ -61,14 +61,18 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 # Count cells
+# Taps, fill and decap cells are left out of the cell count.
 set cells 0
 set fills 0
+set decaps 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[lsearch -exact $fill_cells $master] >= 0} {
     incr fills
+  } elseif {[lsearch -exact $decap_cells $master] >= 0} {
+    incr decaps
   } elseif {![string match TAPCELL* $master]} {
     incr cells
   }
 }
-puts "Final: $cells cells, $fills fill cells"
+puts "Final: $cells cells, $fills fill cells, $decaps decap cells"

@@ -18,7 +18,7 @@ LAYOUT_STAMP := $(LAYOUT_VERSION)$(if $(LAYOUT_VARIANT), variant $(LAYOUT_VARIAN
 export LAYOUT_VARIANT
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-LAYOUT_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/scan.tcl tools/layout_hooks.tcl
+LAYOUT_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/scan.tcl flow/spares.tcl tools/layout_hooks.tcl
 
 .PHONY: synth floorplan place FORCE
 .DELETE_ON_ERROR:
@@ -53,9 +53,9 @@ $(BLOCK_DIR)/synth/synth.v: $(BLOCK_DIR)/synth/inputs.sha256
 	sed -n '/^cells\|^registers\|^area/s/^/Synthesis: /p' $(@D)/reports/results.txt
 
 # Floorplan, scan flops, taps and power grid
-# Release 1.2 takes its pins from release 1.1's abstract, and release 2.0
-# from release 1.2's.
-FROZEN_PINS := $(if $(filter 1.2,$(LAYOUT_VARIANT)),views/1.1/$(DESIGN_TOP).lef)$(if $(filter 2.0,$(LAYOUT_VARIANT)),views/1.2/$(DESIGN_TOP).lef)
+# Release 1.2 takes its pins from release 1.1's abstract, and releases 2.0
+# and 1.3 from release 1.2's.
+FROZEN_PINS := $(if $(filter 1.2,$(LAYOUT_VARIANT)),views/1.1/$(DESIGN_TOP).lef)$(if $(filter 2.0 1.3,$(LAYOUT_VARIANT)),views/1.2/$(DESIGN_TOP).lef)
 FLOORPLAN_INPUTS := $(BLOCK_DIR)/synth/synth.v $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
   flow/port_buffers.tcl flow/abstract_pins.tcl $(FROZEN_PINS) $(CONSTRAINTS)
 

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 # Read floorplan
 read_db $build/floorplan/floorplan.odb
@@ -12,6 +13,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Place globally for timing
 global_placement -timing_driven -routability_driven -density $place_density \
   -routability_target_rc_metric $routability_target
+
+# Insert the spare cells
+if {$metal_fixes} {
+  place_revision_ties
+  insert_spares
+}
 
 # Stitch the scan chains
 stitch_scan_chains $scan_chains $scan_band_height $synchronizer_first_stage

@@ -72,6 +72,68 @@ foreach corner $corner_names {
     [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
 }
 
+# Fill the free sites with decap cells
+# Temporary blockages keep the sites beside the spare groups and the clock
+# trunk buffers for plain fill, which finish adds. Gaps narrower than the
+# smallest decap, or of an odd number of sites, which no decap fits, take
+# fill cells here.
+if {$metal_fixes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_([^_]+)_} [$inst getName] -> group]} {
+      set box [$inst getBBox]
+      set grown [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] sign {-1 -1 1 1} {
+        expr {$value + $sign * round($spare_free_margin * $dbu)}
+      }]
+      if {[dict exists $boxes $group]} {
+        lassign [dict get $boxes $group] x1 y1 x2 y2
+        set grown [list [expr {min($x1, [lindex $grown 0])}] [expr {min($y1, [lindex $grown 1])}] \
+          [expr {max($x2, [lindex $grown 2])}] [expr {max($y2, [lindex $grown 3])}]]
+      }
+      dict set boxes $group $grown
+    }
+  }
+  set trunks 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+    set drives_buffer 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set drives_buffer 1
+      }
+    }
+    if {!$drives_buffer} continue
+    set box [$inst getBBox]
+    dict set boxes trunk_$trunks [list [expr {[$box xMin] - round($trunk_free_margin * $dbu)}] [$box yMin] \
+      [expr {[$box xMax] + round($trunk_free_margin * $dbu)}] [$box yMax]]
+    incr trunks
+  }
+  set kept {}
+  dict for {name box} $boxes {
+    lappend kept [odb::dbBlockage_create $block {*}$box]
+  }
+  filler_placement [concat $decap_cells $fill_cells]
+  foreach blockage $kept {
+    odb::dbBlockage_destroy $blockage
+  }
+  set decaps 0
+  set decap_area 0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $decap_cells [[$inst getMaster] getName]] >= 0} {
+      incr decaps
+      incr decap_area [[$inst getMaster] getWidth]
+    }
+  }
+  global_connect
+  puts [format "Route: %d decap cells over %.1f um of rows, sites kept free beside %d spare groups and %d clock trunk buffers" \
+    $decaps [expr {double($decap_area) / $dbu}] [expr {[dict size $boxes] - $trunks}] $trunks]
+}
+
 # Route in detail
 file delete $build/route/drc.rpt
 detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer $route_bottom_layer \

@@ -82,9 +82,10 @@ proc stitch_scan_chains {chains band_height first_stage_pattern} {
   set band [expr {round($band_height * $dbu)}]
 
   # Sort flops by clock and place
+  global spare_pattern kept_ties
   set flops {core_clk {} axi_clk {}}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match $spare_pattern [$inst getName]]} continue
     set clock [clock_port [[$inst findITerm CLK] getNet]]
     if {![dict exists $flops $clock]} {
       error "scan flop [$inst getName] is clocked from '$clock', not from a clock port"
@@ -161,8 +162,13 @@ proc stitch_scan_chains {chains band_height first_stage_pattern} {
   }
 
   # Remove ties left without loads
+  # Spares and the revision ties stay, loaded or not.
   foreach inst [$block getInsts] {
     if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {[string match $spare_pattern [$inst getName]] || [string match $kept_ties [$inst getName]]} {
+      $inst setDoNotTouch 1
+      continue
+    }
     set net [[lindex [$inst getITerms] 0] getNet]
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} {

@@ -8,12 +8,15 @@ set platform $::env(PLATFORM_DIR)
 # Release variant
 # Release 1.0 leaves LAYOUT_VARIANT empty. Release 1.2 buffers every port at
 # its pin and adds the SRAM hold margin. Release 2.0, the 1.2 GHz grade, is
-# laid out as release 1.2 is, at a core_clk period of 833 ps.
+# laid out as release 1.2 is, at a core_clk period of 833 ps. Release 1.3 is
+# release 1.2's layout with spare cells, the revision byte's tie cells and
+# decap cells.
 set layout_variant [expr {[info exists ::env(LAYOUT_VARIANT)] ? $::env(LAYOUT_VARIANT) : ""}]
-if {$layout_variant ni {"" 1.2 2.0}} {
+if {$layout_variant ni {"" 1.2 1.3 2.0}} {
   error "unknown layout variant '$layout_variant'"
 }
-set relayout [expr {$layout_variant in {1.2 2.0}}]
+set relayout [expr {$layout_variant in {1.2 1.3 2.0}}]
+set metal_fixes [expr {$layout_variant eq "1.3"}]
 set port_buffers $relayout
 
 # Constraints by mode
@@ -60,11 +63,11 @@ set left_keepout 12.0
 set bank_pair_gap 4.32
 
 # Pins
-# Release 1.2 takes every pin from release 1.1's abstract, and release 2.0
-# from release 1.2's, which is the same file.
+# Release 1.2 takes every pin from release 1.1's abstract, and releases 2.0
+# and 1.3 from release 1.2's, which is the same file.
 set pin_layer_left M4
 set pin_layer_bottom M5
-set frozen_abstract [expr {$layout_variant eq "2.0" ? "views/1.2/ashtarak_gme.lef" : "views/1.1/ashtarak_gme.lef"}]
+set frozen_abstract [expr {$layout_variant in {2.0 1.3} ? "views/1.2/ashtarak_gme.lef" : "views/1.1/ashtarak_gme.lef"}]
 
 # Power grid
 set rail_width 0.018
@@ -121,7 +124,7 @@ set routability_target [expr {$relayout ? 0.85 : 0.9}]
 # 38 um. The band stops one channel short of the source banks' row ends, whose
 # end caps a channel must not cover.
 set crowded_areas {}
-if {$layout_variant eq "2.0"} {
+if {$layout_variant in {2.0 1.3}} {
   set crowded_areas {{32.4 36.72 110.16 68.04}}
 }
 set crowded_channel_width 0.54
@@ -152,6 +155,44 @@ if {$layout_variant eq "2.0"} {
   set added_straps {{106.434 95.04 112.32 144.72 -3.024}}
 }
 
+# Spare cells
+# Release 1.3 places groups of unused cells for metal-only fixes after
+# global placement. A group at each control unit's registers takes an 8-bit
+# counter with its enable (eight flops, a clock gate, four XOR2 and the gates
+# around them), and smaller groups cover the rest of the L, until every
+# register lies within the cover radius of a group's site. An 8-bit
+# increment with a clear and an enable takes 8 XOR2, 12 NOR2 and 8 INV
+# beside the other gates, since the flops give QN alone. The register file's
+# group is clocked from axi_clk, as its registers are. The radius leaves
+# 4 um of the plan's 30 um for legalization and the group's own extent.
+set spare_pattern spare_*
+set spare_group_clocks {regs axi_clk}
+set spare_control_units {
+  model u_model.* refine u_refine.* regs u_regs.* fill u_fill.* result u_result.*
+}
+set spare_masters {
+  sdff SDFHx1_ASAP7_75t_L gate ICGx1_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R inv INVx1_ASAP7_75t_R
+  buf2 BUFx2_ASAP7_75t_R buf4 BUFx4_ASAP7_75t_R aoi22 AOI22x1_ASAP7_75t_R
+  oai22 OAI22x1_ASAP7_75t_R mux2 AO22x1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R
+  tie TIELOx1_ASAP7_75t_R
+}
+set spare_control_kinds {sdff 8 gate 1 xor2 8 nand2 4 nor2 12 inv 8 buf2 2 buf4 2 aoi22 2 oai22 2 mux2 2 tiehi 1}
+set spare_datapath_kinds {sdff 1 xor2 1 nand2 2 nor2 2 inv 2 buf2 1 buf4 1 aoi22 1 oai22 1 mux2 1 tiehi 1}
+set spare_cover_radius 26.0
+set spare_max_distance 30.0
+set spare_group_radius 8.0
+set spare_candidate_pitch 2.7
+set spare_block_width 2.7
+set spare_tie_loads 24
+set spare_keepout [expr {$macro_halo + 1.35 + 0.27}]
+set spare_edge_margin 6.5
+
+# Revision ties
+# The scan step removes tie cells left without a load, which would take the
+# idle tie of every revision bit, so it keeps these by name.
+set kept_ties {*u_revision.*}
+
 # Pin-dense cells
 # The AND-OR gates with eight or nine inputs crowd M2 with pins. In release
 # 1.2 the ring slots' OA332 gates left an M2 gcell edge over capacity at
@@ -159,7 +200,7 @@ if {$layout_variant eq "2.0"} {
 # trial at 833 ps overflowed one edge with the padding and none without it,
 # so it pads nothing.
 set padded_cells {}
-if {$layout_variant eq "1.2"} {
+if {$layout_variant in {1.2 1.3}} {
   set padded_cells {*332x*_ASAP7_75t_* *333x*_ASAP7_75t_*}
 }
 
@@ -218,12 +259,20 @@ set slew_margin 10
 # ones, which carry twice their wire in the filter pairs and the model unit.
 # With the kit's usual quarter thousands of gcells there overflow.
 set route_adjustments {M2 0.10 M3 0.05 M4 0.10 M5 0.05 M6 0.10 M7 0.05}
-# Release 2.0 keeps a twentieth on every layer. Its global routes met the
+# Releases 2.0 and 1.3 keep a twentieth on every layer. Release 2.0's global routes met the
 # horizontal layers' tenth one gcell edge short after the tree at (91.2,
 # 61.6), (105.5, 56.4) and (14.3, 68.4) um, from one layout to the next, and
 # a wider band of channels did not clear them, while detailed routing has
 # ended with 0 violations on every 2.0 layout.
-if {$layout_variant eq "2.0"} {
+# Release 1.3's first layout, with the spare groups, overflowed two vertical
+# gcell edges by one track after the tree at (52.1, 53.9) and (24.8, 59.0) um,
+# in the waist. With 2.0's twentieth on every layer it routed clean, as it did
+# with M3 alone at zero, and a placement density of 0.58 still overflowed.
+# With the larger control groups, 2.0's twentieth left two vertical edges at
+# (57.3, 53.6) um one track short, and with M3 at zero as well two at
+# (60.7, 54.2) um after repair, all in the band where release 2.0 needed its
+# placement channels. Release 1.3 takes the channels and 2.0's twentieth.
+if {$layout_variant in {2.0 1.3}} {
   set route_adjustments {M2 0.05 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 }
 set route_iterations 100
@@ -236,6 +285,21 @@ set fill_cells {}
 foreach vt {L R SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# Decap cells
+# Release 1.3 fills the free sites with decap cells before detailed routing,
+# of the threshold voltage of the cells beside them, as fill.
+# Each spare group's box, grown by the margin, and the row of every trunk
+# buffer of the clock trees, for the margin on either side, keep plain fill,
+# which a metal-only change can take out for a cell.
+set decap_cells {}
+foreach vt {L R SL} {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+}
+set spare_free_margin 2.16
+set trunk_free_margin 2.16
 
 # Views
 # Each timing view is written in a session with its own corner alone,

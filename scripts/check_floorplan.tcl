@@ -497,7 +497,7 @@ proc scan_loads {net} {
 set flops {}
 set placed 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match $spare_pattern [$inst getName]]} {
     dict set flops [$inst getName] 0
     set placed [expr {$placed || [$inst isPlaced]}]
   }

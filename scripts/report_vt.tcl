@@ -11,13 +11,14 @@ read_db $layout
 set slvt_limit 28.0
 
 # Count cells by threshold voltage
-# Every standard cell counts but taps and fill, which carry no logic.
+# Every standard cell counts but taps, fill and decap cells, which carry no
+# logic.
 set counts {L 0 R 0 SL 0}
 set others 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} continue
-  if {[string match TAPCELL* $master] || [lsearch -exact $fill_cells $master] >= 0} continue
+  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP} || [string match TAPCELL* $master]} continue
   if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
     dict incr counts $vt
   } else {
