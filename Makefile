@@ -10,6 +10,8 @@ include tools/equiv.mk
 include eco/eco.mk
 include flow/release12.mk
 include flow/release20.mk
+include flow/release13.mk
+include flow/spares.mk
 
 .PHONY: test model-check unit bench signoff-function early signoff release final-checks picture
 
@@ -30,9 +32,9 @@ unit:
 bench:
 	tb/run.sh $(BUILD)/bench
 
-# Sign-off of the sources and the testbench of release 2.0
-signoff-function: r20-src
-	signoff run $(R20_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+# Sign-off of the sources and the testbench of release 1.3
+signoff-function: r13-src
+	signoff run $(R13_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # Constraints and taps of the placed block
 early: $(BLOCK_DIR)/place/place.odb
@@ -40,25 +42,42 @@ early: $(BLOCK_DIR)/place/place.odb
 
 # Whole sign-off
 # Rebuilds release 1.2 to its routed database, the start of the frozen
-# check, builds release 2.0 to GDS and its views, runs the sign-off command
-# on release 2.0's configuration, then the project's own checks on the 2.0
-# layout. Every step runs even after a failure, and the target fails if any
-# did. SIGNOFF_FLAGS=--record renews the record of figures in runs/.
+# check, builds release 1.3 to GDS and its views, runs the sign-off command
+# on release 1.3's configuration, then the project's own checks on the 1.3
+# layout, the spare check among them. Every step runs even after a failure,
+# and the target fails if any did. SIGNOFF_FLAGS=--record renews the record
+# of figures in runs/.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 FINAL_DB := $(abspath $(BLOCK_DIR)/final/final.odb)
 
-signoff: r12-route r20-views
+signoff: r12-route r13-views
 	status=0; \
-	signoff run $(R20_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(R20_MAKE) final-checks || status=1; \
+	signoff run $(R13_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(R13_MAKE) final-checks || status=1; \
 	exit $$status
 
 # Release sign-off
 # Run after make signoff on the same build: the release bars allow nothing
 # open.
-release: r12-route r20-views
+release: r12-route r13-views
+	signoff run $(R13_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
+
+# Release 2.0, the 1.2 GHz grade
+# Its committed views are kept in views/2.0. Its frozen check starts from
+# release 1.2's routed database.
+.PHONY: signoff-2.0 release-2.0 signoff-function-2.0
+signoff-2.0: r12-route r20-views
+	status=0; \
+	signoff run $(R20_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(R20_MAKE) final-checks || status=1; \
+	exit $$status
+
+release-2.0: r12-route r20-views
 	signoff run $(R20_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
+
+signoff-function-2.0: r20-src
+	signoff run $(R20_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # Release 1.2, release 1.1's function laid out again at 1.0 GHz
 # Its committed views are kept in views/1.2. Its frozen check starts from
@@ -156,13 +175,36 @@ record-1.2:
 	{ echo "# Written by make record-1.2: checksum of release 1.2's routed DEF at $(RELEASE_1_0_THREADS) threads"; \
 	  sha256sum < $(R12_DIR)/route/route.def | cut -d' ' -f1; } > $(RELEASE_1_2_CHECKSUM)
 
+# Release 2.0's routed layout, unchanged
+# Release 1.3 shares the layout scripts with release 2.0 too.
+.PHONY: check-2.0 record-2.0
+RELEASE_2_0_CHECKSUM := flow/release_2_0_route.sha256
+
+check-2.0:
+	$(MAKE) --no-print-directory THREADS=$(RELEASE_1_0_THREADS) r20-route
+	@wanted=$$(grep -v '^#' $(RELEASE_2_0_CHECKSUM)); \
+	found=$$(sha256sum < $(R20_DIR)/route/route.def | cut -d' ' -f1); \
+	if [ "$$found" = "$$wanted" ]; then \
+	  echo "PASS release 2.0          routed DEF checksum $$found"; \
+	else \
+	  echo "FAIL release 2.0          routed DEF checksum $$found, released $$wanted"; exit 1; \
+	fi
+
+record-2.0:
+	$(MAKE) --no-print-directory THREADS=$(RELEASE_1_0_THREADS) r20-route
+	{ echo "# Written by make record-2.0: checksum of release 2.0's routed DEF at $(RELEASE_1_0_THREADS) threads"; \
+	  sha256sum < $(R20_DIR)/route/route.def | cut -d' ' -f1; } > $(RELEASE_2_0_CHECKSUM)
+
 # Project checks on the final layout
 # OLD_FILES names built files that the checks' own makes must take as they
 # are, since make passes no -o option down.
 OLD_FILES ?=
 FINAL_CHECKS := report_clocks report_clock_gating report_vt xprop check_floorplan_final check_views
-ifneq ($(filter 1.2 2.0,$(LAYOUT_VARIANT)),)
+ifneq ($(filter 1.2 1.3 2.0,$(LAYOUT_VARIANT)),)
 FINAL_CHECKS += sram_hold check_abstract
+endif
+ifeq ($(LAYOUT_VARIANT),1.3)
+FINAL_CHECKS += spares
 endif
 
 final-checks: $(BLOCK_DIR)/final/final.odb

@@ -38,17 +38,17 @@ sdc = ["constraints/func_1200.sdc", "constraints/sram_hold.sdc"]
 name = "shift"
 sdc = ["constraints/shift_1200.sdc", "constraints/sram_hold.sdc"]
 
-# Hand-off views of release 2.0, made by make r20-views and copied by make r20-release-views
+# Hand-off views of release 2.0, made by make r20-views and copied into views/2.0 by make r20-release-views
 [[rebuilt]]
-committed = "views/ashtarak_gme.lef"
+committed = "views/2.0/ashtarak_gme.lef"
 built = "$build/ashtarak_gme_r20/views/ashtarak_gme.lef"
 
 [[rebuilt]]
-committed = "views/ashtarak_gme_SS.lib"
+committed = "views/2.0/ashtarak_gme_SS.lib"
 built = "$build/ashtarak_gme_r20/views/ashtarak_gme_SS.lib"
 
 [[rebuilt]]
-committed = "views/ashtarak_gme_FF.lib"
+committed = "views/2.0/ashtarak_gme_FF.lib"
 built = "$build/ashtarak_gme_r20/views/ashtarak_gme_FF.lib"
 
 # Memories
