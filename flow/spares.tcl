@@ -111,15 +111,24 @@ proc spare_group_sites {} {
   }
 
   # Bin the registers
-  # A register that global placement left in a pin channel moves out of it
-  # in legalization, so it is not counted here.
+  # A register that global placement left in a blockage, a pin channel or a
+  # macro's halo, or within 1 um of a blockage, moves out in legalization, so
+  # it is not counted here.
+  global macro_halo
   set bin [expr {round(2.7 * $dbu)}]
   set bins {}
   set channels {}
+  set grow [expr {round($macro_halo * $dbu)}]
   foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+    if {![$blockage isSoft] && [[$blockage getBBox] dx] >= $dbu} {
       set box [$blockage getBBox]
-      lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend channels [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend channels [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
     }
   }
   foreach register $registers {
