@@ -27,6 +27,21 @@ foreach area [concat $crowded_areas $supply_pockets] {
 filler_placement $fill_cells
 global_connect
 
+# Name the spare tie nets apart from their cells
+# Each tie net was made under its tie cell's name, which a Verilog reader
+# refuses within one module, so the net takes a suffix.
+if {$metal_fixes} {
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[string match $spare_pattern $name] && [$block findInst $name] ne "NULL"} {
+      $net rename "${name}_net"
+      incr renamed
+    }
+  }
+  puts "Final: $renamed spare tie nets renamed"
+}
+
 # Check placement, grid and wiring
 check_placement
 check_supplies
