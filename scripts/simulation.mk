@@ -31,9 +31,13 @@ scan_shift: $(SCAN_NETLIST) $(SCAN_LAYOUT)
 # Check the control outputs for X after reset
 xprop: xprop_rtl xprop_synth xprop_place
 
+# Release 1.3's RTL instantiates the revision byte's tie cells, whose models
+# the RTL run takes from release13/models.
+RTL_SIM_MODELS = $(if $(filter %gme_revision.sv,$(RTL_FILES)),release13/models/gme_tie_cells.sv)
+
 xprop_rtl: $(DESIGN_JSON) $(RTL_FILES)
 	@mkdir -p $(SIM_DIR)/xprop_rtl
-	printf '%s\n' $(abspath $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/xprop_tb.sv) \
+	printf '%s\n' $(abspath $(RTL_FILES) $(RTL_SIM_MODELS) tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/xprop_tb.sv) \
 	  > $(SIM_DIR)/xprop_rtl/files.f
 	$(call simulate,$(SIM_DIR)/xprop_rtl/files.f,xprop_tb,$(SIM_DIR)/xprop_rtl/sim.log)
 	grep -q "^XPROP PASS" $(SIM_DIR)/xprop_rtl/sim.log
