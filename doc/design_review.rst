@@ -18,7 +18,11 @@ the 1.2 GHz grade's limits and request, DR-49 to DR-57 from an independent
 review of the release 2.0 plan (the specification's Release 2.0 plan
 section), made while the first 2.0 layouts were being built, DR-58 to
 DR-61 from the first 2.0 sign-offs and layouts, and DR-62 to DR-65 from the
-trials of run w1 and the release 2.0 unit benches.
+trials of run w1 and the release 2.0 unit benches. Rows DR-66 to DR-73 come
+from the review of the release 1.3 request, whose fixes were folded into the
+request, and DR-74 to DR-83 from an independent review of the release 1.3
+plan (the specification's Release 1.3 plan section), made while the first 1.3
+layouts were being built.
 
 .. list-table::
    :header-rows: 1
@@ -560,9 +564,150 @@ trials of run w1 and the release 2.0 unit benches.
        which needs a lost read.
      - minor
      - The bank port and vertical filter unit benches test those two rules,
-       and make r20-unit plants each mutant as a patch. The first was shown
-       equivalent on its module in a one-off run of the equivalence
-       checker, with a wrong variant seen failing, which the project does
-       not keep.
-     - r20-unit; the sign-off's mutants figure stays at 17 of 20, since unit
-       benches do not count there
+       and make r20-unit plants each mutant as a patch. The first is proved
+       equivalent on its module by make r20-mutant-equiv, which also sees a
+       wrong variant refused.
+     - make r20-mutant-equiv (outside CI) proves the index mutant's netlist
+       equal, from reset and both ways, to the 2.0 block walker and to its
+       own source, and refuses a variant that holds the index at 15 with a
+       difference at blk_j. r20-unit covers the other two. The sign-off's
+       mutants figure stays at 17 of 20, since unit benches and proofs do
+       not count there
+   * - DR-66
+     - The scan step deletes the revision byte's idle ties. With revision 0x02
+       the low tie of bit 1 and the high ties of the other bits drive nothing,
+       and the step removes every tie cell without a load.
+     - major
+     - The step keeps the wrapper's cells by name, and the spare check fails
+       when a tie of a pair is missing.
+     - spare check and its planted removed tie
+   * - DR-67
+     - A spare flop with a tied clock stops the flow. The unclocked-register
+       check at the end of placement and the clock gating report fail on a
+       register whose clock pin carries no clock.
+     - major
+     - Spare flops are clocked from their group's clock before the tree, with
+       SE tied low, and are dont_touch only after the tree.
+     - the flow's constraint check and the clock gating report on the 1.3
+       layout
+   * - DR-68
+     - A later fix with a new flop would break scan, skew or slew. A plain
+       spare flop cannot join a chain, and joining one to a leaf 30 um away
+       adds about 5 fF and 7 to 10 ps of arrival against 1.7 ps of skew room in
+       release 1.2.
+     - major
+     - Spare flops are scan flops on the tree, control groups hold a clock
+       gate, the stitcher and the chain count skip spares, and the plan aims at
+       about 32 ps of skew.
+     - clock report and floorplan check on the 1.3 layout
+   * - DR-69
+     - The spare groups could not take the one fix this design has needed.
+       Release 1.1's REJECTS counter took 32 flops, a gate, about 190 gates and
+       35 buffers, while an even 30 um grid gives each group about 20 cells and
+       no gate.
+     - major
+     - The specification states the fixes that the spares cover, sizes the
+       control groups for an 8-bit counter with its enable, and keeps a
+       register-wide change an all-layer ECO.
+     - the spare table in the 1.3 run record
+   * - DR-70
+     - The decap figures asked for could not be produced. The kit's Liberty has
+       no decap cell, and the whole cycle's charge against the decap gives a
+       meaningless droop.
+     - major
+     - Leakage and capacitance come from the kit's transistor netlists as
+       estimates, and the droop from the clock network's charge just after the
+       edge, with the grid's share.
+     - decap estimate in the integration notes
+   * - DR-71
+     - Decap cells would enter the SLVT share's denominator and the placed-cell
+       count.
+     - minor
+     - Class CORE SPACER is skipped in every count, as the floorplan check
+       does.
+     - Vt report and final cell count on the 1.3 layout
+   * - DR-72
+     - Three routed-DEF checksum builds do not fit a 20-minute CI in series.
+     - minor
+     - CI runs them beside the 1.3 steps, each in its own build folder at 4
+       threads.
+     - CI
+   * - DR-73
+     - The spare check must judge only unused spares, or the first metal fix
+       would fail it.
+     - minor
+     - The check reads a list of used spares and judges only the others.
+     - spare check with a fault planted on a listed spare
+   * - DR-74
+     - A new bit in a gated register bank has no balanced clock. Moving a spare
+       flop's CLK onto the bank's gated net adds up to 60 um of wire to that
+       leaf, and the group's clock gate adds its delay after a balanced leaf,
+       either of which can use the room between the planned skew and the 40 ps
+       limit.
+     - major
+     - Open. A fix on a gated bank takes the group's clock gate with its SE
+       moved to scan_en, and its timing must be judged at FF hold after
+       extraction. No trial ECO was run.
+     - not covered; listed in the README
+   * - DR-75
+     - A datapath group holds one bit of logic (one XOR2, one AO22, two INV),
+       so a two-bit correction in a filter pair needs a second group up to 50
+       um away.
+     - minor
+     - The specification states that a datapath group covers one enabled bit or
+       one XOR correction.
+     - not covered by a trial ECO
+   * - DR-76
+     - The revision ties are proved only while the byte is 0x02. After a metal
+       change the proof against release 1.1's RTL fails, and nothing tests the
+       move itself.
+     - minor
+     - The integration notes say that a revision change needs the new value in
+       the source for its proof. No planted rewire was run.
+     - r13-equiv for 0x02 only
+   * - DR-77
+     - Spare sites ignore the congestion of the waist. The first 1.3 layout
+       overflowed two vertical gcell edges there, and the flow cleared them by
+       the layer reserves of release 2.0, which the plan did not name.
+     - major
+     - The settings and the specification name the change of layer reserves.
+       Keeping groups out of crowded gcells is not done.
+     - global route of the 1.3 layout; the open list
+   * - DR-78
+     - Decap leaves no site where a repair buffer goes. An all-layer ECO adds
+       buffers beside the failing pins, in rows full of decap.
+     - minor
+     - Open. An ECO removes decap cells around the cells it adds and fills
+       again. Not scripted.
+     - not covered
+   * - DR-79
+     - Antenna on a long tie net. The tie nets span a group only, but a metal
+       fix that moves a spare input to a signal 30 um away cannot add a diode.
+     - minor
+     - A metal-only fix repairs an antenna by moving the wire to a higher layer
+       near the gate.
+     - check_antennas and the sign-off antenna check on the 1.3 layout
+   * - DR-80
+     - The register file's spare flops were on the wrong clock. Its
+       configuration registers run on axi_clk, and a register-map fix built
+       from core_clk spares would cross clocks.
+     - major
+     - The register file's group is clocked from axi_clk.
+     - spare check, which traces each spare flop to its group's clock port
+   * - DR-81
+     - A control group could not build the design's own 8-bit counter with its
+       clear and enable: the increment alone took every logic spare.
+     - major
+     - Control groups hold 8 XOR2, 12 NOR2 and 8 INV beside the other kinds.
+     - spare table in the 1.3 run record; no trial ECO
+   * - DR-82
+     - The plan's control group size did not match the script.
+     - minor
+     - The specification takes the figures of the 1.3 layout.
+     - spare check's count by kind
+   * - DR-83
+     - All spares are RVT, so a fix on a tight path cannot trade Vt in metal.
+     - minor
+     - RVT is kept for leakage, and the specification gives that as the reason.
+       A tight path needs an all-layer ECO.
+     - not covered

@@ -14,8 +14,10 @@ registers and transfer rules are given in the interface specification
 (Ashtarak-GME interface), and the design behind them in the Ashtarak-GME
 specification.
 
-These notes describe release 1.2, the 1.0 GHz grade, and the section The
-1.2 GHz grade gives what differs in release 2.0. Release 1.2 has the function and registers of
+These notes describe release 1.2, the 1.0 GHz grade. The section The 1.2 GHz
+grade gives what differs in release 2.0, and the section Release 1.3, ready
+for metal-only fixes, what differs in release 1.3, the 1.0 GHz grade laid out
+again with spare cells. Release 1.2 has the function and registers of
 release 1.1 (the REJECTS register and the ID's revision 02, Ashtarak-GME
 interface, section Registers), laid out again with a buffer beside every
 port's pin and a wider hold margin at the SRAM inputs. The outline, the pins,
@@ -29,7 +31,7 @@ The 1.2 GHz grade
 =================
 
 Release 2.0 is the 1.2 GHz grade of release 1.2. It has the same function,
-registers, ID (0x474D4502), outline, pins and abstract (views/ashtarak_gme.lef
+registers, ID (0x474D4502), outline, pins and abstract (views/2.0/ashtarak_gme.lef
 equals views/1.2/ashtarak_gme.lef byte for byte), so the chip can place
 either grade in the same site. What it changes at the boundary is the clocks,
 the fill bandwidth that the DMA must supply, and the timing views. Inside, a
@@ -204,11 +206,95 @@ against 2%. All three figures are estimates, because the SRAM has a typical
 view only. The block's own drop comes on top of the chip's share of the
 budget.
 
+Release 1.3, ready for metal-only fixes
+=======================================
+
+Release 1.3 is release 1.2 laid out again so that a fix can be made in the
+metal layers alone. The function, registers, ID (0x474D4502), outline, macros,
+supply mesh, pins and abstract are those of release 1.2 (views/ashtarak_gme.lef
+equals views/1.2/ashtarak_gme.lef byte for byte), so the chip takes it as it
+takes release 1.2. Inside, the layout holds groups of spare cells, the ID's
+revision byte is set by tie cells, and the free sites hold decap cells. The
+Ashtarak-GME specification, section Release 1.3 plan, gives the plan.
+
+Spare cells
+-----------
+
+Spare cells stand in groups named spare_GROUP_KIND_N, where GROUP is a
+control unit (model, refine, regs, fill, result) or a datapath group
+(d00 and up), and KIND is one of sdff, gate, xor2, nand2, nor2, inv, buf2,
+buf4, aoi22, oai22, mux2 and tiehi. Every input is tied low by the group's own
+tie cells (spare_GROUP_tie_N), and every output is open. The flops and the
+clock gate are clocked from ungated core_clk leaves. To use a spare in a
+metal-only fix, you:
+
+1. find the nearest group with the kinds you need by querying the names,
+2. move the spare's inputs from its tie net to the fix's nets, and its output
+   to the load, keeping a spare flop's SE on the tie (or on scan_en with SI
+   from a chain, if the flop must join a chain),
+3. route the changed nets in the metal layers, and
+4. list every spare you used in release13/used_spares.txt, so that the spare
+   check judges only the others.
+
+A flop behind a gated clock takes the group's clock gate. Its CLK is already
+on the tree, so you connect its ENA to the enable and its GCLK to the new
+flops' CLK. A change as wide as release 1.1's REJECTS register (32 flops, a
+clock gate, about 190 gates) does not fit a group and needs all layers.
+
+Revision byte
+-------------
+
+The ID register's low byte comes from a pair of tie cells for every bit,
+u_regs.u_revision.g_bit[B].u_high and .u_low, placed side by side beside the
+register file's read logic. To set another revision in metal, you move the
+wire of each changed bit from the tie that drives it to the other tie of its
+pair. No cell is added or removed, and the byte reads the same in every mode.
+A revision change makes the netlist differ from the RTL's constant, so the
+equivalence proof of the changed netlist needs the new value in the source.
+
+Decap cells
+-----------
+
+Before detailed routing, 33,893 decap cells (DECAPx10 to DECAPx1 in the Vt of
+the cells beside them) fill 19,830 um of the free rows. Plain fill stays in
+the box of each of the 22 spare groups, grown by 2.16 um, and for 2.16 um on
+either side of each of the 148 clock trunk buffers, so that an all-layer ECO
+can place cells there. The number of free sites in those boxes was not
+counted.
+
+The kit's Liberty has no decap cell, so the power figures hold none of their
+leakage. From the kit's transistor netlists at TT (ngspice, 0.7 V, 25 C), a
+DECAPx10 has about 5.4 fF between the rails and leaks about 16 pW. The
+figures below are estimates from scripts/decap_estimate.py on the final
+layout of run x2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Estimate
+   * - Capacitance between the rails, TT (SS, FF)
+     - 81.8 pF (71.1 pF, 97.1 pF)
+   * - Leakage, TT (SS, FF)
+     - 0.28 uW (0.34 uW, 0.33 uW)
+   * - Charge that the clock network draws after each core_clk edge
+     - 8.2 pC (5.74 mW at 1.0 GHz and 0.7 V, release 1.2's)
+   * - Droop if the decap cells alone supplied it
+     - 100 mV (14.3% of 0.7 V)
+   * - Share the grid must supply to hold the droop to 5% (35 mV)
+     - 65%
+
+Dynamic IR drop is not checked by the sign-off, whose IR check is static. The
+figures above are a bound on what the decap cells alone can hold, not a
+dynamic analysis.
+
 Hand-off views
 ==============
 
 The block is handed off as the views below, all built from the signed-off
-routed layout. ``make r20-views`` writes release 2.0's into
+routed layout. ``make r13-views`` writes release 1.3's into
+``build/ashtarak_gme_r13/views/``, ``make r20-views`` release 2.0's into
 ``build/ashtarak_gme_r20/views/``, ``make r12-views`` release 1.2's into
 ``build/ashtarak_gme_r12/views/``, ``make eco-views`` release 1.1's into
 ``build/ashtarak_gme_eco/views/`` and ``make views`` release 1.0's into
@@ -240,7 +326,7 @@ view is rebuilt only when the content of its inputs changes.
      - FF corner, 0.77 V, 0 C.
    * - Netlist
      - ``ashtarak_gme.v``
-     - The routed netlist, without supply ports, tap or fill cells.
+     - The routed netlist, without supply ports, tap, fill or decap cells.
    * - Parasitics
      - ``ashtarak_gme.spef``
      - Extracted from the routed layout. The kit has one set of RC rules, so
@@ -255,9 +341,9 @@ view is rebuilt only when the content of its inputs changes.
 
 The first line of the abstract and of each timing view names the make target
 that wrote it. The abstract and the two timing views are also kept in the
-repository, release 2.0's under ``views/``, release 1.2's under
-``views/1.2/``, release 1.1's under ``views/1.1/`` and release 1.0's under
-``views/1.0/``. ``make r20-release-views``, ``make r12-release-views``,
+repository, release 1.3's under ``views/``, release 2.0's under
+``views/2.0/``, release 1.2's under ``views/1.2/``, release 1.1's under ``views/1.1/`` and release 1.0's under
+``views/1.0/``. ``make r13-release-views``, ``make r20-release-views``, ``make r12-release-views``,
 ``make eco-release-views`` and ``make release-views-1.0`` copy the built
 ones there, and the sign-off's rebuilt
 check fails when a kept view differs from the one just built (Liberty
@@ -872,6 +958,14 @@ instance path.
 Sign-off status
 ===============
 
+Release 1.3 passed the sign-off command on its configuration (run x2,
+SIGNOFF PASS, 31 passed), on the layout of commit 723da88's flow files, with
+setup +74.5 ps at SS and hold +7.4 ps at FF, the frozen check against
+release 1.2's routed DEF, and the abstract equal to release 1.2's. Its
+core_clk skew at SS is 50.2 ps, over the clock plan's 40 ps, and the release
+sign-off was not run, so release 1.3 is not released. The figures in the
+section Release 1.3, ready for metal-only fixes, come from run x2.
+
 Release 2.0 is signed off. ``make signoff`` from a clean checkout of commit
 3acbe9b (run w2) rebuilt release 1.2 to its routed DEF, built release 2.0 to
 GDS and its views, and gave SIGNOFF PASS, with the frozen check of pins, pin
@@ -902,3 +996,7 @@ The following is not covered by the sign-off:
   flat timing with the rest of the chip can only be checked at the chip.
 * The SRAM hold margin of 15 ps rests on the kit's cell spread between TT
   and FF, not on a fast view of the SRAM, which the kit lacks.
+* No run checks crosstalk or noise on signal nets, since no tool here
+  computes coupling, nor electromigration, since the kit gives no current
+  limits. The IR check is static, and dynamic IR drop is not checked. The
+  SRAM's own layout is not checked, as it has none in the kit.

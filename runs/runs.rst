@@ -265,6 +265,24 @@ is the design area (cells and macros) in square micrometres.
      - 14,302
 
 Records:
+   * - x1
+     - 2df9a88 to d8bc8e1, in working folders
+     - nine 1.3 layouts with spare and decap cells, judged at global route, four to GDS
+     - +60.2 to +77.3 (flow's final report)
+     - 0
+     - -1.5 to +8.4 at FF (flow's final report)
+     - 1 or 2 edges (five layouts), 0 (four)
+     - 0
+     - not measured
+   * - x2
+     - 723da88 (flow files), build in a copy of the repository
+     - sign-off command on release 1.3's configuration, SIGNOFF PASS (clock report: core_clk skew 50.2 ps over 40)
+     - +74.5 (extracted)
+     - 0
+     - +7.4 at FF (extracted)
+     - 0
+     - 0
+     - 10,198 (cells)
 
 * `s1: first synthesis and the number of filter pairs <s1_first_synthesis.rst>`_
 * `p1: first placement <p1_first_placement.rst>`_
@@ -289,3 +307,5 @@ Records:
 * `u3 and u4: sign-off of release 2.0, and release 1.2's whole sign-off beside it <u3_u4_signoff_2_0.rst>`_
 * `w1: release 2.0 trials for the VSS drop and axi_clk's insertion <w1_ir_axi_trials.rst>`_
 * `w2 to w4: sign-off and release sign-off of release 2.0, and release 1.2's sign-off <w2_w3_signoff_2_0.rst>`_
+* `x1: release 1.3 layouts with spare cells and decap cells <x1_layouts_1_3.rst>`_
+* `x2: sign-off of release 1.3 <x2_signoff_1_3.rst>`_

@@ -63,3 +63,19 @@ ashtarak_gme_r12,setup_slack_ns,0.113957
 ashtarak_gme_r12,synth_cells,49468
 ashtarak_gme_r12,timed_endpoints,58700
 ashtarak_gme_r12,wire_length_um,756932
+ashtarak_gme_r13,bench_block_cycles,32.05
+ashtarak_gme_r13,bench_workload_end_ns,523221
+ashtarak_gme_r13,bench_workload_start_ns,104
+ashtarak_gme_r13,cell_area_um2,10197.7
+ashtarak_gme_r13,core_area_um2,26481.9
+ashtarak_gme_r13,die_area_um2,27919
+ashtarak_gme_r13,excepted_endpoints,62
+ashtarak_gme_r13,exceptions,6
+ashtarak_gme_r13,hold_slack_ns,0.007416
+ashtarak_gme_r13,max_delays_ns,13.5
+ashtarak_gme_r13,period_ns,1
+ashtarak_gme_r13,power_mw,63.4538
+ashtarak_gme_r13,setup_slack_ns,0.074506
+ashtarak_gme_r13,synth_cells,49914
+ashtarak_gme_r13,timed_endpoints,58700
+ashtarak_gme_r13,wire_length_um,800679
