@@ -94,6 +94,14 @@ shift simulation of the final netlist (16 chains) passed.
      - 0, 0 (the waist's gcells overflowed by one track in five of the nine
        x1 layouts)
 
+Before the run, ``make check-1.0``, ``make check-1.2`` and ``make check-2.0``
+ran side by side, each in a build folder of its own at four threads, on the
+layout scripts of commit f2ef978 as they stood in the working folder, before
+the spare site, density and finish changes, and each routed
+DEF equalled its released checksum (d5c12801, d0cd12be, 44e9d596). Those
+changes act on release 1.3 alone, but the checksums were not rebuilt on
+commit 723da88.
+
 Not run: the endpoints within 30 ps of failing, the stall slack and the port
 group slacks were not extracted from this run's reports; ``make release``;
 release 2.0's whole sign-off at this commit.
