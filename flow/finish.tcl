@@ -9,10 +9,40 @@ read_mode_constraints func
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
+# Take the clock skew stage's swaps
+# Each line names a clock buffer and the master of another threshold voltage
+# that the stage chose on the extracted routes; the flavours share one
+# layout, so no wire changes.
+set block [ord::get_db_block]
+if {$skew_eco} {
+  set channel [open $build/skew/clock_swaps.txt]
+  set swapped 0
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[llength $line] != 2} {
+      error "clock_swaps.txt: unparsed line: $line"
+    }
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "clock_swaps.txt: no instance $name or master $master_name"
+    }
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} old_base
+    regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} new_base
+    if {$old_base ne $new_base || ![string match BUF* $old_base]} {
+      error "clock_swaps.txt: $name is [[$inst getMaster] getName], not a flavour of $master_name"
+    }
+    $inst swapMaster $master
+    incr swapped
+  }
+  close $channel
+  puts "Final: $swapped clock buffers take the skew stage's threshold voltage"
+}
+
 # Open the channels of the crowded places and the supply pockets
 # Fill must close every row, or the n-well between two channels reaches no
 # tap.
-set block [ord::get_db_block]
 foreach area [concat $crowded_areas $supply_pockets] {
   lassign [database_units $area] x1 y1 x2 y2
   foreach blockage [$block getBlockages] {

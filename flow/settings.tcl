@@ -109,7 +109,8 @@ set clock_layers M4-M7
 # the placer's default of the full share global routing overflowed there.
 # Release 1.2, with its port buffers and the REJECTS counter, overflowed one
 # gcell edge in the waist at nine tenths and a density of 0.62, and routes
-# clean at 85% and 0.60.
+# clean at 85% and 0.60. Release 1.3, with its spare groups, takes 0.58 (see
+# the layer reserves below).
 set place_density [expr {$layout_variant eq "1.3" ? 0.58 : $relayout ? 0.60 : 0.62}]
 set routability_target [expr {$relayout ? 0.85 : 0.9}]
 
@@ -233,6 +234,27 @@ set balance_corner fast
 # SS, over the clock plan's 300 ps, so release 2.0 stops one buffer sooner.
 set balance_tolerance [expr {$layout_variant eq "2.0" ? 12 : 4}]
 
+# Clock skew ECO
+# Release 1.3 trims core_clk's skew on the routed layout's extracted
+# parasitics (flow/clock_skew.tcl). In run x2 the tree came out of the builder
+# at 25.9 ps on placement estimates and was routed at 50.2 ps at SS, over the
+# clock plan's 40 ps: the registers near the core_clk port, on the left edge,
+# came about 10 ps later than their estimates, and those on the right arm
+# about 3 ps earlier. Bounding the builder's skew at 32 ps built a
+# tree of 27.2 ps with a routing reserve of 22.7 ps, no better, and global
+# routing overflowed. The stage swaps the threshold voltage of clock buffers
+# to bring every register into a window of skew_target at skew_corner, and
+# undoes a swap that takes setup at SS below skew_setup_guard or hold at FF
+# below skew_hold_guard (or below the slack before, where that is lower). The
+# hold guard comes on top of the 8 ps of hold uncertainty; in run x2 the
+# flow's FF hold (+7.5 ps) was within 0.1 ps of the sign-off's.
+set skew_eco [expr {$layout_variant eq "1.3"}]
+set skew_corner slow
+set skew_target 32
+set skew_rounds 6
+set skew_setup_guard 30
+set skew_hold_guard 2
+
 # Timing repair
 # Every SRAM input asks 50 ps of hold in its own view; the margin comes on
 # top of that and of every other hold check. In release 1.2 the filter
@@ -271,9 +293,10 @@ set route_adjustments {M2 0.10 M3 0.05 M4 0.10 M5 0.05 M6 0.10 M7 0.05}
 # With the larger control groups, 2.0's twentieth left two vertical edges at
 # (57.3, 53.6) um one track short, and with M3 at zero as well two at
 # (60.7, 54.2) um after repair, all in the band where release 2.0 needed its
-# placement channels. Release 1.3 takes the channels and 2.0's twentieth,
-# which still left one vertical edge at (68.1, 48.7) um one track short, so
-# M3 keeps no share, about one track of a gcell edge each.
+# placement channels. Release 1.3 takes the channels and 2.0's twentieth on
+# every layer, which still left one vertical edge at (68.1, 48.7) um one
+# track short at a placement density of 0.60; at 0.58 (place_density) it
+# routed clean.
 if {$layout_variant in {2.0 1.3}} {
   set route_adjustments {M2 0.05 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 }
