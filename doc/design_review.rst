@@ -711,3 +711,24 @@ layouts were being built.
      - RVT is kept for leakage, and the specification gives that as the reason.
        A tight path needs an all-layer ECO.
      - not covered
+   * - DR-84
+     - The tree's skew on placement estimates did not hold after routing.
+       Release 1.3's first sign-off read core_clk skew at 50.2 ps at SS
+       where the tree builder had reported 25.9 ps: registers near the
+       core_clk port came about 10 ps later than estimated and those of the
+       right arm about 3 ps earlier. Bounding the builder's skew gave a tree
+       no better and overflowed global routing.
+     - major
+     - A clock skew stage after routing swaps the threshold voltage of the
+       clock buffers whose registers all lie outside a 32 ps window at SS,
+       with guards on setup at SS and hold at FF.
+     - the project's clock report in make signoff (run x3)
+   * - DR-85
+     - The skew stage works in the base layers. A threshold voltage swap
+       changes the implant masks, so a later metal-only fix cannot use it,
+       and the skew of a fixed layout can be mended in metal only by spare
+       buffers.
+     - minor
+     - The specification and the integration notes say so, and the plan
+       keeps the room under 40 ps for a new leaf.
+     - not covered; argued

@@ -241,6 +241,19 @@ on the tree, so you connect its ENA to the enable and its GCLK to the new
 flops' CLK. A change as wide as release 1.1's REJECTS register (32 flops, a
 clock gate, about 190 gates) does not fit a group and needs all layers.
 
+Clock tree
+----------
+
+Release 1.3's core_clk tree ends with a clock skew stage on the routed
+layout (``make r13-skew``, Ashtarak-GME specification, section Release 1.3
+plan). Ten leaf buffers take another threshold voltage than the tree builder
+gave them: six are RVT (five BUFx12f and one BUFx6f at the early end of the
+tree) and four are SLVT (BUFx4 leaves behind the register file's counter
+bank 3 and the horizontal filter 1 of filter pair 0). The list is in
+``build/ashtarak_gme_r13/skew/clock_swaps.txt``. A metal-only fix cannot
+change a threshold voltage, so it keeps these buffers as they are, and a new
+flop on a leaf uses the room between the tree's skew and the 40 ps limit.
+
 Revision byte
 -------------
 
@@ -958,15 +971,19 @@ instance path.
 Sign-off status
 ===============
 
-Release 1.3 passed the sign-off command on its configuration (run x2,
-SIGNOFF PASS, 31 passed), on the layout of commit 723da88's flow files, with
-setup +74.5 ps at SS and hold +7.4 ps at FF, the frozen check against
-release 1.2's routed DEF, and the abstract equal to release 1.2's. Its
-core_clk skew at SS is 50.2 ps, over the clock plan's 40 ps, and the release
-sign-off was not run, so release 1.3 is not released. The figures in the
-section Release 1.3, ready for metal-only fixes, come from run x2.
+Release 1.3 is signed off. ``make signoff`` from a clean checkout of commit
+658c9b4 (run x3) rebuilt release 1.2 to its routed DEF, built release 1.3 to
+GDS and its views, and gave SIGNOFF PASS, with the frozen check of pins, pin
+order, outline and ports against release 1.2's routed DEF, the committed
+views equal to the built ones, setup +74.5 ps at SS and hold +4.9 ps at FF.
+Every project check on the 1.3 layout passed, the clock report (core_clk
+skew 31.1 ps at SS after the clock skew stage) and the spare check among
+them, and ``make release`` on the same build gave SIGNOFF PASS (run x4). The
+decap figures in the section Release 1.3, ready for metal-only fixes, are
+estimates from run x2's layout, whose decap cells run x3 rebuilt unchanged.
 
-Release 2.0 is signed off. ``make signoff`` from a clean checkout of commit
+Release 2.0 is signed off, and its whole sign-off passed again at commit
+658c9b4 (run x5). ``make signoff`` from a clean checkout of commit
 3acbe9b (run w2) rebuilt release 1.2 to its routed DEF, built release 2.0 to
 GDS and its views, and gave SIGNOFF PASS, with the frozen check of pins, pin
 order, outline and ports against release 1.2's routed DEF, the committed

@@ -263,8 +263,6 @@ is the design area (cells and macros) in square micrometres.
      - 0
      - 0
      - 14,302
-
-Records:
    * - x1
      - 2df9a88 to d8bc8e1, in working folders
      - nine 1.3 layouts with spare and decap cells, judged at global route, four to GDS
@@ -283,6 +281,35 @@ Records:
      - 0
      - 0
      - 10,198 (cells)
+   * - x3
+     - 658c9b4
+     - make signoff from a clean checkout: release 1.3, SIGNOFF PASS and every project check passing (core_clk skew 31.1 ps after the clock skew stage)
+     - +74.5 (extracted)
+     - 0
+     - +22.6 / +4.9 (extracted)
+     - 0
+     - 0
+     - 10,198 (cells)
+   * - x4
+     - 658c9b4
+     - make release on x3's build: SIGNOFF PASS, record 18 of 18
+     - as x3
+     - 0
+     - as x3
+     - 0
+     - 0
+     - as x3
+   * - x5
+     - 658c9b4
+     - make signoff-2.0 from a clean checkout beside x3: release 2.0, SIGNOFF PASS, routed DEF equal to its checksum
+     - +74.3 at 833 ps (extracted)
+     - 0
+     - +7.9 at FF (extracted)
+     - 0
+     - 0
+     - as w2
+
+Records:
 
 * `s1: first synthesis and the number of filter pairs <s1_first_synthesis.rst>`_
 * `p1: first placement <p1_first_placement.rst>`_
@@ -309,3 +336,4 @@ Records:
 * `w2 to w4: sign-off and release sign-off of release 2.0, and release 1.2's sign-off <w2_w3_signoff_2_0.rst>`_
 * `x1: release 1.3 layouts with spare cells and decap cells <x1_layouts_1_3.rst>`_
 * `x2: sign-off of release 1.3 <x2_signoff_1_3.rst>`_
+* `x3 to x5: sign-off and release sign-off of release 1.3, and release 2.0's whole sign-off <x3_x5_signoff_1_3.rst>`_

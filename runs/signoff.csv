@@ -71,10 +71,10 @@ ashtarak_gme_r13,core_area_um2,26481.9
 ashtarak_gme_r13,die_area_um2,27919
 ashtarak_gme_r13,excepted_endpoints,62
 ashtarak_gme_r13,exceptions,6
-ashtarak_gme_r13,hold_slack_ns,0.007416
+ashtarak_gme_r13,hold_slack_ns,0.004893
 ashtarak_gme_r13,max_delays_ns,13.5
 ashtarak_gme_r13,period_ns,1
-ashtarak_gme_r13,power_mw,63.4538
+ashtarak_gme_r13,power_mw,63.4512
 ashtarak_gme_r13,setup_slack_ns,0.074506
 ashtarak_gme_r13,synth_cells,49914
 ashtarak_gme_r13,timed_endpoints,58700

@@ -62,5 +62,51 @@ a tie net named as its tie cell (``spare_d00_tie_0``). Finish now renames
 the 59 spare tie nets (commit 723da88), and the layout, timing and views
 stayed as they were.
 
+Core_clk skew
+-------------
+
+Run x2's sign-off left core_clk skew at 50.2 ps at SS (255.6 to 305.8 ps)
+against 40 ps. On H3's layout the tree builder had reported 25.9 ps on
+placement estimates. Comparing each register's latency on placement
+estimates after the tree (cts.odb) with the extracted final layout showed a
+spread by place, not by branch: the registers near the core_clk port on the
+left edge (x below 25 um) came 9 to 12 ps later than estimated, and those of
+the right arm (x above 125 um) 2 to 5 ps earlier. The latest 47 registers
+were the register file's counter bank 3 behind its clock gate
+(u_regs.g_counter[3], 300 to 306 ps), whose gate output net was routed at
+5.6 fF against 3.3 fF estimated, and the filter pair 0's horizontal filter 1;
+the earliest were four BUFx12f leaves by the filter pairs' counters near
+(130, 30) um at 255.6 to 257 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Trial
+     - Change
+     - Result
+   * - I
+     - H3 with the tree builder's skew bounded at 32 ps (-max_skew), which
+       keeps a reserve for routing inside the bound
+     - The tree came out at 27.2 ps with 22.7 ps of routing reserve, no
+       better than H3's 25.9 ps, and global routing overflowed two gcell
+       edges after the tree (one vertical edge on M3). Not taken
+   * - J
+     - H3's routed layout with a clock skew stage (flow/clock_skew.tcl):
+       extract, measure each register as the clock report does, and swap the
+       threshold voltage of the leaf buffers whose registers all lie outside
+       a 32 ps window at SS, with guards on setup at SS (30 ps) and hold at
+       FF (2 ps)
+     - 10 buffers swapped in one round (6 to RVT: five BUFx12f leaves at
+       the early end and one BUFx6f; 4 to SLVT: the two BUFx4 leaves of
+       counter bank 3 and two of the horizontal filter). Skew 31.1 ps at SS
+       (267.2 to 298.3 ps) and 18.6 ps at FF; in the flow's timing, setup at
+       SS stayed +66.6 ps and hold at FF went from +7.5 to +5.8 ps. No wire
+       moved
+
+J was taken (commit f6b2bc6). The flavours of a buffer share one layout but
+for the implant layers, so the stage changes no placement or route, and the
+rebuilt layout of commit 658c9b4 reproduced H3's routed DEF.
+
 Not run: a trial ECO that uses a spare group (DR-74, DR-78), and a count of
 the free sites kept beside the groups and trunk buffers.
