@@ -45,8 +45,8 @@ The project's checks on the same layout, from the same make::
    XPROP PASS (RTL, synthesized and placed netlists)
    Crossing slack: every crossing meets with 20 ps of skew
 
-The floorplan check, the view check (20 port group checks), the clock gating
-report and the SRAM hold report passed too. Release 1.3's routed DEF
+The floorplan check, the view check (both corners, every port group), the
+clock gating report and the SRAM hold report passed too. Release 1.3's routed DEF
 (sha256 8aadac00) equals trial H3's of run x1, and its final DEF differs from
 run x2's only in the masters of the ten swapped clock buffers. Release 1.2's
 routed DEF, rebuilt as the frozen check's start, equals its released checksum
