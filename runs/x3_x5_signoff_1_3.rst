@@ -70,6 +70,13 @@ run w2. With ``--record`` the run rewrote release 2.0's rows of
 ``runs/signoff.csv``, and they came out equal to the committed ones byte for
 byte; the record check itself is not applicable under ``--record``.
 
+Beside these runs, ``make check-1.0`` ran in a third clean checkout of
+commit 658c9b4 and passed (release 1.0's routed DEF d5c12801), and after the
+records were committed, ``.ci/run`` ran with an empty HOME on a clean clone
+of commit 820df9f: ``ci: 16 passed, 0 failed`` in 1,171 s, the three checksum
+builds included. The picture in the README was drawn from x3's final DEF by
+``make r13-picture``.
+
 Release 1.3 against release 1.2
 -------------------------------
 
