@@ -173,6 +173,7 @@ $(BLOCK_DIR)/route/route.odb: $(BLOCK_DIR)/route/inputs.sha256
 # Release 1.3 only: a list of clock buffers to swap to another threshold
 # voltage, which finish applies.
 SKEW_ECO := $(filter 1.3,$(LAYOUT_VARIANT))
+SKEW_SWAPS := $(if $(SKEW_ECO),$(BLOCK_DIR)/skew/clock_swaps.txt)
 SKEW_INPUTS := $(BLOCK_DIR)/route/route.odb $(LAYOUT_SCRIPTS) flow/clock_skew.tcl $(CONSTRAINTS)
 
 .PHONY: skew
@@ -187,11 +188,10 @@ $(BLOCK_DIR)/skew/clock_swaps.txt: $(BLOCK_DIR)/skew/inputs.sha256
 	grep -h "^Skew:" $(@D)/skew.log
 
 # Fill, extraction and final timing
-FINISH_INPUTS := $(BLOCK_DIR)/route/route.odb $(if $(SKEW_ECO),$(BLOCK_DIR)/skew/clock_swaps.txt) $(LAYOUT_SCRIPTS) \
-  flow/finish.tcl $(CONSTRAINTS)
+FINISH_INPUTS := $(BLOCK_DIR)/route/route.odb $(SKEW_SWAPS) $(LAYOUT_SCRIPTS) flow/finish.tcl $(CONSTRAINTS)
 FINAL_FILES := $(addprefix $(BLOCK_DIR)/final/final,.odb .def .v .spef .sdc)
 
-$(BLOCK_DIR)/final/inputs.sha256: $(BLOCK_DIR)/route/route.odb $(if $(SKEW_ECO),$(BLOCK_DIR)/skew/clock_swaps.txt) FORCE
+$(BLOCK_DIR)/final/inputs.sha256: $(BLOCK_DIR)/route/route.odb $(SKEW_SWAPS) FORCE
 	$(call stamp,$(LAYOUT_STAMP),$(FINISH_INPUTS))
 
 $(FINAL_FILES) &: $(BLOCK_DIR)/final/inputs.sha256
