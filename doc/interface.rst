@@ -12,7 +12,9 @@ specification describes the design behind it. It describes release 1.1, which
 adds the REJECTS register and the ID's revision 02 to release 1.0. Every other
 port, register and result is as in release 1.0. Release 1.2 is release 1.1
 laid out again, and release 2.0 is its 1.2 GHz grade, with the same ports,
-registers and results and a register at the fill port.
+registers and results and a register at the fill port. Release 1.3 is release
+1.2 readied for metal-only changes, with the same function. Release 1.4, the
+first such change, adds the KEPT register and the ID's revision 03.
 
 Clocks
 ======
@@ -510,9 +512,9 @@ offsets within a 4 KB space. Unused bits read 0.
    * - 0x000
      - ID
      - RO
-     - 0x474D4502
-     - Block identifier. [7:0] is the revision, 0x02 from release 1.1
-       (0x474D4501 in release 1.0).
+     - 0x474D4503
+     - Block identifier. [7:0] is the revision: 0x01 in release 1.0, 0x02 in
+       releases 1.1 to 1.3 and 2.0, and 0x03 from release 1.4.
    * - 0x004
      - CTRL
      - RW
@@ -568,6 +570,13 @@ offsets within a 4 KB space. Unused bits read 0.
      - Rejected results taken at the result port, counted at each edge with
        res_valid, res_ready and res_data[228] high (from release 1.1; reads 0
        in release 1.0)
+   * - 0x02C
+     - KEPT
+     - RO
+     - 0
+     - [7:0] refinement trials kept because their error was lower, wrapping
+       at 256. [31:8] read 0 (from release 1.4; the whole word reads 0 in
+       earlier releases)
    * - other
      - 
      - RO
@@ -577,14 +586,20 @@ offsets within a 4 KB space. Unused bits read 0.
 The reset values of STATUS[0], STATUS[1] and STATUS[3] follow the core's own
 state. STATUS[1] is 1 while the core's synchronized reset is asserted. The five
 counters (CANDIDATES, PASSES, STALLS, FILL_WAITS and REJECTS) are 32 bits wide, count in the core domain, wrap at 2\ :sup:`32` and
-are cleared by a core reset only. They are read as synchronous paths, and a
-read returns the value at the edge at which it was accepted. The identity
+are cleared by a core reset only. KEPT counts in the same way, but it is 8 bits
+wide and wraps at 256. It counts one at the edge at which the refine sequencer
+keeps a trial, so a read in the middle of a candidate returns the trials kept
+so far. A candidate has at most 16 trials, so if you read KEPT at least once
+every 15 candidates, the difference between two reads modulo 256 is the exact
+number of trials kept between them. The counters are read as synchronous
+paths, and a read returns the value at the edge at which it was accepted. The identity
 result is never rejected, so it never counts in REJECTS. In the two or three
 core_clk edges after core_rst_n falls, before the synchronized reset acts,
 REJECTS can count a rejected result at each edge at which res_ready is high,
-although res_valid is already low. The count is cleared at the edge after
+although res_valid is already low, and KEPT can count a trial that the
+refine sequencer keeps in the same edges. Both are cleared at the edge after
 them, so a read accepted in that window can return more than the results
-taken.
+taken or the trials kept.
 
 The slave takes one write and one read at a time. A write needs both its
 address and its data, which may come in either order or together, and its
@@ -622,7 +637,7 @@ No port accepts or offers a transfer while the logic behind it is in reset.
        and beats in flight, the tile slots
      - the AXI transaction in flight, without a response
    * - Returned to reset values
-     - STATUS[0], STATUS[3] and the five counters
+     - STATUS[0], STATUS[3], the five counters and KEPT
      - CTRL, PICTURE and STEP, and STATUS[2] is set
    * - Kept
      - every AXI register and STATUS[2]

@@ -198,3 +198,40 @@ its cycle estimate of (tiles x 512 + 300) cycles a pass, for two filter pairs.
      - One model without refinement, then the identity
      - 2
      - 5,000
+
+Kept trials and the ID
+----------------------
+
+The model also gives two register values that the testbench checks. Each
+result records its refinement trials, and ``Result.kept`` counts those kept
+because their error was lower, which is what the KEPT register counts from
+release 1.4. ``gme_model.py kept`` prints the count of every result of a case
+file, for example::
+
+    python3 model/gme_model.py kept tests/cases/refine.hex
+    tests/cases/refine.hex: 14 kept trials in 3 results: 8 6 0
+
+Only the refine, settings_old, settings_edge_new and stall cases keep trials
+(14, 8, 2 and 9). The identity result and rejected results keep none. For
+release 1.4 the build writes these counts into a package of the testbench,
+after it has checked that the model still gives every result of the case file.
+
+``ID_VALUES`` holds the ID register of each release, which ``gme_model.py id``
+prints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Release
+     - ID
+     - Revision
+   * - 1.0
+     - 0x474D4501
+     - 0x01
+   * - 1.1, 1.2, 1.3 and 2.0
+     - 0x474D4502
+     - 0x02
+   * - 1.4
+     - 0x474D4503
+     - 0x03

@@ -7,11 +7,16 @@ A patch that does not apply exactly (no fuzz) stops the script. The design
 description is written beside them with each patched file's path replaced by
 its copy's, so a file that no patch touches is still read from the project.
 New RTL files of the project are appended to the design's files, and a
-clock may be given another period.
+clock may be given another period. A later release may name more bench runs
+and bench files of its own, such as a package that make writes into the
+output folder after this script.
 
     eco/sources.py --out build/ashtarak_gme_eco/src eco/rtl.patch eco/tb.patch
     eco/sources.py --out build/ashtarak_gme_r20/src --clock core_clk=0.833 \
       --add grade1200/rtl/gme_slice.sv eco/rtl.patch eco/tb.patch grade1200/rtl.patch
+    eco/sources.py --out build/ashtarak_gme_r14/src --add release13/rtl/gme_revision.sv \
+      --runs eco/1.4/bench_runs.json --bench-add build/ashtarak_gme_r14/src/tb/gme_tb_kept.sv \
+      eco/rtl.patch eco/tb.patch release13/rtl.patch eco/1.4/rtl.patch eco/1.4/tb.patch
 """
 
 import argparse
@@ -44,6 +49,10 @@ def main():
                         help="an RTL file of the project's to append to the design's files")
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
                         help="a clock's period and target in ns")
+    parser.add_argument("--runs", action="append", default=[], metavar="FILE",
+                        help="a JSON list of bench runs to append after eco/bench_runs.json")
+    parser.add_argument("--bench-add", action="append", default=[], metavar="FILE",
+                        help="a bench file to put ahead of the bench's files")
     parser.add_argument("patches", nargs="+")
     args = parser.parse_args()
 
@@ -74,13 +83,16 @@ def main():
     with open(args.design) as stream:
         design = json.load(stream)
     design["files"] = [moved(path) for path in design["files"]] + args.add
-    design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+    design["bench"]["files"] = args.bench_add + [moved(path) for path in design["bench"]["files"]]
     if design.get("model"):
         design["model"] = moved(design["model"])
     # Runs that the patched bench adds are listed in eco/bench_runs.json.
     runs_file = os.path.join(os.path.dirname(os.path.abspath(__file__)), "bench_runs.json")
     if os.path.exists(runs_file):
         with open(runs_file) as stream:
+            design["bench"]["plusargs"] += json.load(stream)
+    for extra in args.runs:
+        with open(extra) as stream:
             design["bench"]["plusargs"] += json.load(stream)
     for setting in args.clock:
         port, _, period = setting.partition("=")

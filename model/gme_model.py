@@ -18,6 +18,10 @@ WINDOW = 64
 CASE_MAGIC = 0x47434153
 FILTERS = np.array(av1.WARPED_FILTERS, dtype=np.int64)
 
+# ID register value of each release
+ID_VALUES = {"1.0": 0x474D4501, "1.1": 0x474D4502, "1.2": 0x474D4502, "1.3": 0x474D4502, "1.4": 0x474D4503,
+             "2.0": 0x474D4502}
+
 
 class ModelError(Exception):
     pass
@@ -332,6 +336,10 @@ class Result:
         self.passes = passes
         self.trials = trials or []
 
+    def kept(self):
+        """Refinement trials kept because their error was lower."""
+        return sum(1 for label, _, _, _, kept in self.trials if label != "pass0" and kept)
+
     def words(self):
         flags = (self.ref_index & 7) | (int(self.identity) << 3) | (int(self.rejected) << 4)
         flags |= (self.passes & 31) << 5
@@ -507,6 +515,21 @@ def show_score(arguments):
     print("error %d" % score(model, ref, src))
 
 
+def show_kept(arguments):
+    for path in arguments.cases:
+        case, _ = read_case(path)
+        counts = [result.kept() for result in run_batch(case)]
+        print("%s: %d kept trials in %d results: %s" % (path, sum(counts), len(counts), " ".join(str(c) for c in counts)))
+
+
+def show_id(arguments):
+    releases = [arguments.release] if arguments.release else sorted(ID_VALUES)
+    for release in releases:
+        if release not in ID_VALUES:
+            raise SystemExit("no release %s; releases are %s" % (release, ", ".join(sorted(ID_VALUES))))
+        print("release %s ID 0x%08X revision 0x%02X" % (release, ID_VALUES[release], ID_VALUES[release] & 0xFF))
+
+
 def check_case(arguments):
     failures = 0
     for path in arguments.cases:
@@ -558,6 +581,14 @@ def main():
     check.add_argument("cases", nargs="+")
     check.add_argument("--verbose", action="store_true")
     check.set_defaults(handler=check_case)
+
+    kept = commands.add_parser("kept", help="kept refinement trials of each result of case files")
+    kept.add_argument("cases", nargs="+")
+    kept.set_defaults(handler=show_kept)
+
+    identity = commands.add_parser("id", help="ID register value of a release")
+    identity.add_argument("--release")
+    identity.set_defaults(handler=show_id)
 
     arguments = parser.parse_args()
     arguments.handler(arguments)

@@ -309,6 +309,23 @@ def test_refine_sequence():
             assert not kept
     assert best == result.error
 
+    # every kept trial counts once, and at most 16 trials per candidate
+    assert result.kept() == sum(1 for t in result.trials[1:] if t[4])
+    assert 0 < result.kept() <= 16 and result.passes >= 1 + result.kept()
+
+
+def test_kept_and_id():
+    folder = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+    case, _ = model.read_case(folder / "refine.hex")
+    assert [result.kept() for result in model.run_batch(case)] == [8, 6, 0]
+    case, _ = model.read_case(folder / "reject.hex")
+    assert sum(result.kept() for result in model.run_batch(case)) == 0
+
+    # the revision byte moves from 02 to 03 at release 1.4 by bit 0 alone
+    assert model.ID_VALUES["1.0"] == 0x474D4501 and model.ID_VALUES["1.3"] == 0x474D4502
+    assert model.ID_VALUES["1.4"] == 0x474D4503
+    assert model.ID_VALUES["1.4"] ^ model.ID_VALUES["1.3"] == 1
+
 
 def test_rejected_and_words():
     ref = model.reference_picture(1, 64, 64)
