@@ -11,6 +11,9 @@ include eco/eco.mk
 include flow/release12.mk
 include flow/release20.mk
 include flow/release13.mk
+include eco/1.4/release14.mk
+include flow/release14.mk
+include flow/cells.mk
 include flow/spares.mk
 
 .PHONY: test model-check unit bench signoff-function early signoff release final-checks picture
@@ -32,36 +35,57 @@ unit:
 bench:
 	tb/run.sh $(BUILD)/bench
 
-# Sign-off of the sources and the testbench of release 1.3
-signoff-function: r13-src
-	signoff run $(R13_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+# Sign-off of the sources and the testbench of release 1.4
+# CI leaves out the mutants, whose bench runs take over ten minutes since the
+# kept run wraps KEPT; make signoff runs them with the faults.
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+
+signoff-function: r14-src
+	signoff run $(R14_SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS)
 
 # Constraints and taps of the placed block
 early: $(BLOCK_DIR)/place/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_DIR)/place/place.def
 
 # Whole sign-off
-# Rebuilds release 1.2 to its routed database, the start of the frozen
-# check, builds release 1.3 to GDS and its views, runs the sign-off command
-# on release 1.3's configuration, then the project's own checks on the 1.3
-# layout, the spare check among them. Every step runs even after a failure,
-# and the target fails if any did. SIGNOFF_FLAGS=--record renews the record
-# of figures in runs/.
+# Builds release 1.3 to its final layout, the start of the frozen check,
+# runs release 1.4's ECO stage on it and makes 1.4's GDS and views, runs
+# the sign-off command on release 1.4's configuration, then the project's
+# own checks on the 1.4 layout, the spare check and the planted chain fault
+# among them. Every step runs even after a failure, and the target fails if
+# any did. SIGNOFF_FLAGS=--record renews the record of figures in runs/.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 FINAL_DB := $(abspath $(BLOCK_DIR)/final/final.odb)
 
-signoff: r12-route r13-views
+signoff: r14-eco r14-synth r14-views
 	status=0; \
-	signoff run $(R13_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(R13_MAKE) final-checks || status=1; \
+	signoff run $(R14_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(R14_MAKE) final-checks || status=1; \
+	$(R14_MAKE) faulty_chain || status=1; \
 	exit $$status
 
 # Release sign-off
 # Run after make signoff on the same build: the release bars allow nothing
 # open.
-release: r12-route r13-views
+release: r14-eco r14-synth r14-views
+	signoff run $(R14_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
+
+# Release 1.3, release 1.2 readied for metal-only fixes
+# Its committed views are kept in views/1.3. Its frozen check starts from
+# release 1.2's routed database.
+.PHONY: signoff-1.3 release-1.3 signoff-function-1.3
+signoff-1.3: r12-route r13-views
+	status=0; \
+	signoff run $(R13_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(R13_MAKE) final-checks || status=1; \
+	exit $$status
+
+release-1.3: r12-route r13-views
 	signoff run $(R13_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
+
+signoff-function-1.3: r13-src
+	signoff run $(R13_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # Release 2.0, the 1.2 GHz grade
 # Its committed views are kept in views/2.0. Its frozen check starts from
@@ -195,6 +219,28 @@ record-2.0:
 	{ echo "# Written by make record-2.0: checksum of release 2.0's routed DEF at $(RELEASE_1_0_THREADS) threads"; \
 	  sha256sum < $(R20_DIR)/route/route.def | cut -d' ' -f1; } > $(RELEASE_2_0_CHECKSUM)
 
+# Release 1.3's final layout, unchanged
+# Release 1.4 starts from release 1.3's final database, so a landing
+# rebuilds it and compares the checksum of its final DEF with the released
+# one, at the same thread count.
+.PHONY: check-1.3 record-1.3
+RELEASE_1_3_CHECKSUM := flow/release_1_3_final.sha256
+
+check-1.3:
+	$(MAKE) --no-print-directory THREADS=$(RELEASE_1_0_THREADS) r13-finish
+	@wanted=$$(grep -v '^#' $(RELEASE_1_3_CHECKSUM)); \
+	found=$$(sha256sum < $(R13_DIR)/final/final.def | cut -d' ' -f1); \
+	if [ "$$found" = "$$wanted" ]; then \
+	  echo "PASS release 1.3          final DEF checksum $$found"; \
+	else \
+	  echo "FAIL release 1.3          final DEF checksum $$found, released $$wanted"; exit 1; \
+	fi
+
+record-1.3:
+	$(MAKE) --no-print-directory THREADS=$(RELEASE_1_0_THREADS) r13-finish
+	{ echo "# Written by make record-1.3: checksum of release 1.3's final DEF at $(RELEASE_1_0_THREADS) threads"; \
+	  sha256sum < $(R13_DIR)/final/final.def | cut -d' ' -f1; } > $(RELEASE_1_3_CHECKSUM)
+
 # Project checks on the final layout
 # OLD_FILES names built files that the checks' own makes must take as they
 # are, since make passes no -o option down.
@@ -205,6 +251,9 @@ FINAL_CHECKS += sram_hold check_abstract
 endif
 ifeq ($(LAYOUT_VARIANT),1.3)
 FINAL_CHECKS += spares
+endif
+ifneq ($(METAL_ECO),)
+FINAL_CHECKS += metal_eco
 endif
 
 final-checks: $(BLOCK_DIR)/final/final.odb

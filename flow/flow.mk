@@ -86,10 +86,12 @@ stall_slack: $(BLOCK_DIR)/place/place.odb
 	grep -h "^Stall slack:" $(BLOCK_DIR)/place/stall_slack.log
 
 # Floorplan and scan targets of the placed and the final block
+# After a metal-only ECO, the spares that it used count as chain members.
 # $(call check_floorplan,DATABASE,LOG[,SPEF])
 .PHONY: check_floorplan check_floorplan_final
 define check_floorplan
-	LAYOUT_DB=$(abspath $(1)) SPEF_FILE=$(if $(3),$(abspath $(3))) $(call lay_out,scripts/check_floorplan.tcl,$(2)) \
+	LAYOUT_DB=$(abspath $(1)) SPEF_FILE=$(if $(3),$(abspath $(3))) USED_SPARES=$(if $(METAL_ECO),$(abspath $(USED_SPARES))) \
+	  $(call lay_out,scripts/check_floorplan.tcl,$(2)) \
 	  || { grep -h "^PASS\|^FAIL\|^NOTE\|rror" $(2); exit 1; }
 	grep -h "^PASS\|^FAIL\|^NOTE" $(2)
 endef
@@ -172,7 +174,7 @@ $(BLOCK_DIR)/route/route.odb: $(BLOCK_DIR)/route/inputs.sha256
 # Clock skew ECO on the routed layout
 # Release 1.3 only: a list of clock buffers to swap to another threshold
 # voltage, which finish applies.
-SKEW_ECO := $(filter 1.3,$(LAYOUT_VARIANT))
+SKEW_ECO := $(if $(METAL_ECO),,$(filter 1.3,$(LAYOUT_VARIANT)))
 SKEW_SWAPS := $(if $(SKEW_ECO),$(BLOCK_DIR)/skew/clock_swaps.txt)
 SKEW_INPUTS := $(BLOCK_DIR)/route/route.odb $(LAYOUT_SCRIPTS) flow/clock_skew.tcl $(CONSTRAINTS)
 
@@ -188,8 +190,12 @@ $(BLOCK_DIR)/skew/clock_swaps.txt: $(BLOCK_DIR)/skew/inputs.sha256
 	grep -h "^Skew:" $(@D)/skew.log
 
 # Fill, extraction and final timing
-FINISH_INPUTS := $(BLOCK_DIR)/route/route.odb $(SKEW_SWAPS) $(LAYOUT_SCRIPTS) flow/finish.tcl $(CONSTRAINTS)
+# A metal-only ECO writes the final files from an earlier release's final
+# layout instead (METAL_ECO, see flow/release14.mk).
 FINAL_FILES := $(addprefix $(BLOCK_DIR)/final/final,.odb .def .v .spef .sdc)
+
+ifeq ($(METAL_ECO),)
+FINISH_INPUTS := $(BLOCK_DIR)/route/route.odb $(SKEW_SWAPS) $(LAYOUT_SCRIPTS) flow/finish.tcl $(CONSTRAINTS)
 
 $(BLOCK_DIR)/final/inputs.sha256: $(BLOCK_DIR)/route/route.odb $(SKEW_SWAPS) FORCE
 	$(call stamp,$(LAYOUT_STAMP),$(FINISH_INPUTS))
@@ -198,6 +204,7 @@ $(FINAL_FILES) &: $(BLOCK_DIR)/final/inputs.sha256
 	$(call lay_out,flow/finish.tcl,$(BLOCK_DIR)/final/finish.log) \
 	  || { tail -20 $(BLOCK_DIR)/final/finish.log; exit 1; }
 	grep -h "^Final:" $(BLOCK_DIR)/final/finish.log
+endif
 
 # GDS merged with the cell layouts
 # KLayout streams the DEF with the kit's layer map and fills each cell with

@@ -494,10 +494,24 @@ proc scan_loads {net} {
   }
   return $found
 }
+# Count the spare flops that a metal fix has taken as chain members
+set used_spares {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set channel [open $::env(USED_SPARES)]
+  foreach line [split [read $channel] "\n"] {
+    set name [string trim [regsub {#.*$} $line ""]]
+    if {$name ne ""} {
+      dict set used_spares $name 1
+    }
+  }
+  close $channel
+  puts "Floorplan check: [dict size $used_spares] used spares read from $::env(USED_SPARES)"
+}
 set flops {}
 set placed 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match $spare_pattern [$inst getName]]} {
+  set spare [expr {[string match $spare_pattern [$inst getName]] && ![dict exists $used_spares [$inst getName]]}]
+  if {[string match SDFH* [[$inst getMaster] getName]] && !$spare} {
     dict set flops [$inst getName] 0
     set placed [expr {$placed || [$inst isPlaced]}]
   }
@@ -518,6 +532,10 @@ for {set index 0} {$index < $target_chains} {incr index} {
   while {[llength $loads] == 1 && [lindex $loads 0 0] eq "flop"} {
     set flop [lindex $loads 0 1]
     set name [$flop getName]
+    if {![dict exists $flops $name]} {
+      lappend faults "chain $index meets the unused spare $name"
+      break
+    }
     if {[dict get $flops $name]} {
       lappend faults "chain $index meets $name twice"
       break
