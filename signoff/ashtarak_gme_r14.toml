@@ -26,8 +26,8 @@ gds = "$build/ashtarak_gme_r14/final/final.gds"
 [frozen]
 start = "$build/ashtarak_gme_r13/final/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-reason = "release 1.4 is a metal-only change, so every cell, fill included, keeps its place from release 1.3 and only the signal metal and vias from M1 to M7 may change"
+layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 1.4 is a metal-only change, so every cell, fill included, keeps its place from release 1.3, and the layers listed, every one but the signal metals and vias from M1 to M7, keep their wires, vias and fill"
 
 # Modes
 # Both modes add the SRAM hold margin.
