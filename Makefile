@@ -51,18 +51,22 @@ early: $(BLOCK_DIR)/place/place.odb
 # Builds release 1.3 to its final layout, the start of the frozen check,
 # runs release 1.4's ECO stage on it and makes 1.4's GDS and views, runs
 # the sign-off command on release 1.4's configuration, then the project's
-# own checks on the 1.4 layout, the spare check and the planted chain fault
-# among them. Every step runs even after a failure, and the target fails if
-# any did. SIGNOFF_FLAGS=--record renews the record of figures in runs/.
+# own checks on the 1.4 layout, the spare check, the planted chain fault and
+# the mask comparison with release 1.3's GDS among them (and with release
+# 1.2's, which must fail). Every step runs even after a failure, and the
+# target fails if any did. SIGNOFF_FLAGS=--record renews the record of
+# figures in runs/.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 FINAL_DB := $(abspath $(BLOCK_DIR)/final/final.odb)
 
-signoff: r14-eco r14-synth r14-views
+signoff: r14-eco r14-synth r14-views r13-gds r12-gds
 	status=0; \
 	signoff run $(R14_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(R14_MAKE) final-checks || status=1; \
 	$(R14_MAKE) faulty_chain || status=1; \
+	$(R14_MAKE) masks || status=1; \
+	$(R14_MAKE) faulty_masks MASK_FAULT_GDS=$(abspath $(R12_DIR))/final/final.gds || status=1; \
 	exit $$status
 
 # Release sign-off

@@ -33,6 +33,15 @@ r14-record-eco: r14-src r13-finish
 	cp $(R14_DIR)/eco/used_spares.txt $(R14_USED_SPARES)
 	cp $(R14_DIR)/eco/changes.txt $(R14_CHANGES)
 
+# Masks that change against release 1.3, and the same comparison against
+# release 1.2, whose base layers differ, which must fail
+.PHONY: r14-masks r14-faulty_masks
+r14-masks: r14-src r13-gds
+	$(R14_MAKE) masks
+
+r14-faulty_masks: r14-src r13-gds r12-gds
+	$(R14_MAKE) faulty_masks MASK_FAULT_GDS=$(abspath $(R12_DIR))/final/final.gds
+
 r14-%: r14-src r13-finish
 	$(R14_MAKE) $*
 
@@ -104,5 +113,30 @@ faulty_chain: $(BLOCK_DIR)/final/final.odb $(BLOCK_DIR)/eco/scan_chains.txt
 	  echo "FAIL faulty chain: the scan shift run fails on no chain"; status=1; \
 	fi; \
 	exit $$status
+
+# Masks that change
+# Each layer of the merged GDS is compared with release 1.3's, and only the
+# signal metals and vias from M1 to M7 may differ.
+MASK_LAYERS := M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+mask_diff = $(PYTHON_EXE) scripts/mask_diff.py --new $(BLOCK_DIR)/final/final.gds --old $(1) --top $(DESIGN_TOP) \
+  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allowed $(MASK_LAYERS) > $(2) 2>&1
+
+.PHONY: masks faulty_masks
+masks: $(BLOCK_DIR)/final/final.gds
+	$(call mask_diff,$(ECO_START).gds,$(BLOCK_DIR)/final/masks.log) \
+	  || { grep -h "^masks: .*changed\|^FAIL\|rror" $(BLOCK_DIR)/final/masks.log; exit 1; }
+	grep -h "^masks: .*changed\|^PASS" $(BLOCK_DIR)/final/masks.log
+
+faulty_masks: $(BLOCK_DIR)/final/final.gds
+	mkdir -p $(BLOCK_DIR)/faulty_masks
+	@if $(call mask_diff,$(MASK_FAULT_GDS),$(BLOCK_DIR)/faulty_masks/masks.log); then \
+	  echo "FAIL faulty masks: the comparison with $(MASK_FAULT_GDS) passes"; exit 1; \
+	elif ! grep -q "^FAIL masks .*outside them" $(BLOCK_DIR)/faulty_masks/masks.log; then \
+	  tail -5 $(BLOCK_DIR)/faulty_masks/masks.log; \
+	  echo "FAIL faulty masks: the comparison fails without naming a base layer"; exit 1; \
+	else \
+	  grep -h "^FAIL" $(BLOCK_DIR)/faulty_masks/masks.log; \
+	  echo "PASS faulty masks: the comparison with release 1.2's GDS fails on its base layers"; \
+	fi
 
 endif
