@@ -79,3 +79,19 @@ ashtarak_gme_r13,setup_slack_ns,0.074506
 ashtarak_gme_r13,synth_cells,49914
 ashtarak_gme_r13,timed_endpoints,58700
 ashtarak_gme_r13,wire_length_um,800679
+ashtarak_gme_r14,bench_block_cycles,32.05
+ashtarak_gme_r14,bench_workload_end_ns,523229
+ashtarak_gme_r14,bench_workload_start_ns,110
+ashtarak_gme_r14,cell_area_um2,10197.7
+ashtarak_gme_r14,core_area_um2,26481.9
+ashtarak_gme_r14,die_area_um2,27919
+ashtarak_gme_r14,excepted_endpoints,62
+ashtarak_gme_r14,exceptions,6
+ashtarak_gme_r14,hold_slack_ns,0.004894
+ashtarak_gme_r14,max_delays_ns,13.5
+ashtarak_gme_r14,period_ns,1
+ashtarak_gme_r14,power_mw,63.4427
+ashtarak_gme_r14,setup_slack_ns,0.073521
+ashtarak_gme_r14,synth_cells,49777
+ashtarak_gme_r14,timed_endpoints,58734
+ashtarak_gme_r14,wire_length_um,802371
