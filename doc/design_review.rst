@@ -22,7 +22,11 @@ trials of run w1 and the release 2.0 unit benches. Rows DR-66 to DR-73 come
 from the review of the release 1.3 request, whose fixes were folded into the
 request, and DR-74 to DR-83 from an independent review of the release 1.3
 plan (the specification's Release 1.3 plan section), made while the first 1.3
-layouts were being built.
+layouts were being built. Rows DR-86 to DR-90 come from the review of the
+release 1.4 request, whose fixes were folded into the request, and DR-91 to
+DR-97 from an independent review of the release 1.4 plan (the
+specification's Release 1.4 plan section), made on the first trial ECO of
+run y1.
 
 .. list-table::
    :header-rows: 1
@@ -645,10 +649,13 @@ layouts were being built.
        either of which can use the room between the planned skew and the 40 ps
        limit.
      - major
-     - Open. A fix on a gated bank takes the group's clock gate with its SE
-       moved to scan_en, and its timing must be judged at FF hold after
-       extraction. No trial ECO was run.
-     - not covered; listed in the README
+     - Release 1.4 ran it. Its counter's clock gate takes the net above the
+       group's leaf buffer, so the gate's delay stands in for the buffer's,
+       and the gated flops arrive at 288.0 ps at SS inside the window (skew
+       31.4 ps against 31.1 ps in release 1.3). Hold was judged at FF after
+       extraction.
+     - the clock report and the sign-off's clocks and slack checks on the
+       1.4 layout (run y2)
    * - DR-75
      - A datapath group holds one bit of logic (one XOR2, one AO22, two INV),
        so a two-bit correction in a filter pair needs a second group up to 50
@@ -663,8 +670,11 @@ layouts were being built.
        move itself.
      - minor
      - The integration notes say that a revision change needs the new value in
-       the source for its proof. No planted rewire was run.
-     - r13-equiv for 0x02 only
+       the source for its proof. Release 1.4 moved bit 0 from its low tie to
+       its high tie, and its netlist is proved against the 1.4 RTL, whose ID
+       is 0x474D4503.
+     - the sign-off's equivalence check and the registers run of release
+       1.4 (run y2), and the fault revision_bit0_low
    * - DR-77
      - Spare sites ignore the congestion of the waist. The first 1.3 layout
        overflowed two vertical gcell edges there, and the flow cleared them by
@@ -732,3 +742,94 @@ layouts were being built.
      - The specification and the integration notes say so, and the plan
        keeps the room under 40 ps for a new leaf.
      - not covered; argued
+   * - DR-86
+     - A spare clock gate on a balanced leaf breaks the skew limit. Release
+       1.3's core_clk registers arrive from 267.2 to 298.3 ps at SS, and
+       ICGx1 with eight SDFHx1 adds about 40 to 46 ps, which would put the
+       gated flops at 307 to 320 ps and the skew at 40 to 53 ps.
+     - major
+     - The gate takes its clock from the net above the leaf buffer, measured
+       on a trial ECO (run y1). The fallback, the enable as the incrementer's
+       carry-in, was not needed.
+     - the clock report and the clock gating report on the 1.4 layout (run
+       y2): skew 31.4 ps at SS
+   * - DR-87
+     - Spare flops joined to a chain by metal break the scan shift run, which
+       takes chain lengths from the stitching report that the ECO does not
+       redo, and the floorplan check, whose chain trace stops at a spare flop.
+     - major
+     - The ECO writes a chain table traced from its netlist, the 1.4 scan
+       shift run reads it, and the floorplan check counts the used spares as
+       chain members.
+     - the 1.4 scan shift run, the floorplan check and make r14-faulty_chain,
+       which fails both on a used spare flop left out of its chain (run y2)
+   * - DR-88
+     - The register file's group fits the read path only if XOR2 does the OR,
+       which leaves it nearly empty.
+     - minor
+     - The read path merges by XOR2 (word 0x00B read 0 before), and the
+       integration notes list what each group has left.
+     - the equivalence check and the registers and kept runs (run y2)
+   * - DR-89
+     - The router refuses to rewire a dont_touch cell or net, and the spare
+       check's revision rule fails if the ties lose dont_touch.
+     - minor
+     - The stage lifts dont_touch on the spares and tie nets that it rewires
+       and sets it again after routing.
+     - the spare check on the 1.4 layout (run y2)
+   * - DR-90
+     - Once release 1.3's views move to views/1.3/, its configuration's rebuilt
+       entries and its view target must point there, or release 1.3 is judged
+       against release 1.4's views.
+     - minor
+     - Both point at views/1.3/.
+     - make signoff-1.3 (run y4)
+   * - DR-91
+     - Nothing built the synthesized 1.4 netlist that the equivalence check
+       reads, so a clean sign-off would fail the check or judge a stale file.
+     - major
+     - make signoff and make release build it (make r14-synth).
+     - the equivalence check of run y2
+   * - DR-92
+     - The committed lists of used spares and rewired pins were missing, so
+       the stage's list check, the spare check and the floorplan check failed.
+     - major
+     - make r14-record-eco writes them into eco/1.4/, where they are
+       committed, and make r14-eco fails when the stage's lists differ.
+     - make r14-eco in CI and in run y2
+   * - DR-93
+     - The register file group's AOI22 took its high inputs from the refine
+       group's TIEHI, about 120 um away.
+     - minor
+     - Each group's AOI22 takes its own group's TIEHI.
+     - eco/1.4/changes.txt
+   * - DR-94
+     - The new gated clock net was a signal net in the DEF.
+     - minor
+     - The stage marks it as a clock net.
+     - the final DEF of run y2
+   * - DR-95
+     - Tapping the trunk net routes it again and moves the 29 registers of its
+       leaves by about 5 ps at SS, and the stage reported only the counter's
+       flops.
+     - minor
+     - The stage reports core_clk skew over every register at both corners,
+       and the plan quotes the 1.4 window.
+     - the clock report on the 1.4 layout (run y2)
+   * - DR-96
+     - The far buffers of the KEPT bits took both BUFx4 of the model unit's
+       control group and every buffer of d08.
+     - minor
+     - The stage takes the counter's own group's buffers and at most one from
+       each datapath group, so the other control groups and every datapath
+       group keep repair buffers.
+     - eco/1.4/used_spares.txt; the spare check's count by kind (run y2)
+   * - DR-97
+     - The plan said the block gained a chain of 958 flops, where chain 4 grows
+       from 950 to 958, and the interface specification named only REJECTS
+       as counting in the edges before the synchronized reset acts.
+     - minor
+     - Both texts are corrected. KEPT can count a trial kept in those edges,
+       as the RTL does.
+     - not covered by a test; the RTL and the netlist agree (equivalence
+       check, run y2)

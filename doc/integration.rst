@@ -17,7 +17,8 @@ specification.
 These notes describe release 1.2, the 1.0 GHz grade. The section The 1.2 GHz
 grade gives what differs in release 2.0, and the section Release 1.3, ready
 for metal-only fixes, what differs in release 1.3, the 1.0 GHz grade laid out
-again with spare cells. Release 1.2 has the function and registers of
+again with spare cells, and the section Release 1.4, the KEPT register in
+metal, what release 1.4 changes in release 1.3's metal layers. Release 1.2 has the function and registers of
 release 1.1 (the REJECTS register and the ID's revision 02, Ashtarak-GME
 interface, section Registers), laid out again with a buffer beside every
 port's pin and a wider hold margin at the SRAM inputs. The outline, the pins,
@@ -211,7 +212,7 @@ Release 1.3, ready for metal-only fixes
 
 Release 1.3 is release 1.2 laid out again so that a fix can be made in the
 metal layers alone. The function, registers, ID (0x474D4502), outline, macros,
-supply mesh, pins and abstract are those of release 1.2 (views/ashtarak_gme.lef
+supply mesh, pins and abstract are those of release 1.2 (views/1.3/ashtarak_gme.lef
 equals views/1.2/ashtarak_gme.lef byte for byte), so the chip takes it as it
 takes release 1.2. Inside, the layout holds groups of spare cells, the ID's
 revision byte is set by tie cells, and the free sites hold decap cells. The
@@ -233,8 +234,9 @@ metal-only fix, you:
    to the load, keeping a spare flop's SE on the tie (or on scan_en with SI
    from a chain, if the flop must join a chain),
 3. route the changed nets in the metal layers, and
-4. list every spare you used in release13/used_spares.txt, so that the spare
-   check judges only the others.
+4. list every spare you used, with those of earlier fixes, in the fix's own
+   list (release 1.4's is eco/1.4/used_spares.txt), so that the spare check
+   judges only the others.
 
 A flop behind a gated clock takes the group's clock gate. Its CLK is already
 on the tree, so you connect its ENA to the enable and its GCLK to the new
@@ -301,6 +303,98 @@ layout of run x2.
 Dynamic IR drop is not checked by the sign-off, whose IR check is static. The
 figures above are a bound on what the decap cells alone can hold, not a
 dynamic analysis.
+
+Release 1.4, the KEPT register in metal
+=======================================
+
+Release 1.4 is release 1.3 with a fix in the metal layers alone. It adds the
+KEPT register (offset 0x02C, kept refine trials, 8 bits) and reads ID
+0x474D4503. Every cell of release 1.3, fill and decap included, keeps its
+master, place and orientation, and only wires and vias on M1 to M7 change,
+so the base layers of release 1.3 serve release 1.4. The outline, pins,
+abstract (views/ashtarak_gme.lef equals views/1.3/ and views/1.2/ byte for
+byte) and port timing are those of release 1.3, and you integrate it as you
+do release 1.3. The Ashtarak-GME specification, section Release 1.4 plan,
+gives the plan, and eco/1.4/changes.txt lists every rewired pin with its old
+and new net.
+
+One port group's timing moves. The read address (axi_araddr[11:2]) now also
+drives the decode of word 0x00B and the merge of KEPT into the read data, so
+the AXI inputs' setup slack inside the block at SS falls from +413.9 to
++251.7 ps (run y5). The interface budget still holds, and release 1.4's
+timing views, which you take in place of release 1.3's, carry the change.
+
+Masks
+-----
+
+``make r14-masks`` compares the merged GDS of release 1.4 with release 1.3's
+layer by layer (run y2). These masks change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layers
+     - Change
+   * - M2 to M7
+     - the routes of 114 nets (the new nets, the nets that lost or gained a
+       pin, and the trunk net that the new clock gate taps)
+   * - V1 to V6
+     - the vias of those routes
+
+M1, V0, M8, M9, the base layers and the pin shapes are unchanged. The same
+comparison against release 1.2's GDS fails on the base layers (``make
+r14-faulty_masks``), which shows that it can see them.
+
+Spares left for the next fix
+----------------------------
+
+Release 1.4 used 73 spare cells (eco/1.4/used_spares.txt): the refine
+sequencer's group for the counter and four of the buffers, the register
+file's group for the read path, and one buffer in each of the datapath
+groups d04, d08, d10 and d14. The other three control groups (model, fill,
+result) and the other 13 datapath groups are untouched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Group
+     - Left
+   * - refine
+     - 4 NAND2, 2 OAI22, 1 XOR2, 1 INV, 1 AO22
+   * - regs
+     - 8 SDFHx1 and the clock gate (on axi_clk), 8 INV, 2 BUFx2, 2 BUFx4,
+       1 AOI22, 2 OAI22, 2 AO22
+   * - d04, d08, d10, d14
+     - every cell but one buffer (d08 keeps its BUFx2, the others their BUFx4)
+   * - model, fill, result and 13 datapath groups
+     - every cell
+
+A fix in the refine sequencer now needs the model unit's group (about 40 um
+away) or a datapath group. A new register-map word fits the register file's
+group only if it needs flops and little logic, since its NOR2, NAND2 and XOR2
+went into the KEPT read path.
+
+The next metal-only fix
+-----------------------
+
+Make it as release 1.4 was made: a stage that reads the released final
+database, connects spares by name, routes only the changed nets, writes its
+lists, and is judged by a [frozen] table with base_layers against that
+database. A fix must not:
+
+- add, remove, move or resize a cell, or swap its threshold voltage. The
+  clock skew stage of release 1.3 changed implant layers, so a metal fix
+  cannot repeat it, and skew is mended only with spare buffers and the room
+  left under 40 ps (31.4 ps at SS after release 1.4),
+- hang a spare clock gate on a balanced leaf, which adds the gate's 40 to
+  46 ps at SS. Take the net above the leaf buffer, as KEPT's gate does,
+- drive a load 100 um away from an SDFHx1's QN, which breaks the 320 ps slew
+  limit. Put a spare buffer on the way,
+- leave a used spare flop out of a chain, or its SE on a tie,
+- change the revision byte without the new value in the RTL, against which
+  the netlist is proved.
 
 Hand-off views
 ==============
@@ -970,6 +1064,18 @@ instance path.
 
 Sign-off status
 ===============
+
+Release 1.4 is signed off. ``make signoff`` from a clean checkout of commit
+98c02c5 (run y5) built release 1.3 to its final layout, ran the ECO stage,
+built release 1.4's GDS and views, and gave SIGNOFF PASS, with the frozen
+check of base layers, pins, pin order, outline, ports and every layer but M1
+to M7 and their vias against release 1.3's final DEF, the committed views
+equal to the built ones, the netlist proved against the 1.4 RTL, setup
++73.5 ps at SS and hold +4.9 ps at FF. Every project check on the 1.4 layout
+passed, the clock report (core_clk skew 31.4 ps at SS), the spare check, the
+planted chain fault and the mask comparison among them, and ``make release``
+on the same build gave SIGNOFF PASS (run y6). Release 1.3's sign-off passed
+again in its own clean checkout of commit 728636f (run y4).
 
 Release 1.3 is signed off. ``make signoff`` from a clean checkout of commit
 658c9b4 (run x3) rebuilt release 1.2 to its routed DEF, built release 1.3 to

@@ -308,6 +308,60 @@ is the design area (cells and macros) in square micrometres.
      - 0
      - 0
      - as w2
+   * - y1
+     - 2c814c7
+     - release 1.4 ECO trials A to D on release 1.3's final layout: slew of the far count bits, far buffers, review fixes (trial D taken)
+     - +65.7 (flow's, extracted)
+     - 0
+     - +22.8 / +5.8 (flow's, extracted)
+     - 0
+     - 0
+     - as x3
+   * - y2
+     - 728636f
+     - make signoff from a clean checkout, rehearsal: every check passed but the frozen layers list, which named the changed layers
+     - +73.5 (extracted)
+     - 0
+     - +22.6 / +4.9 (extracted)
+     - 2 edges within the reserve
+     - 0
+     - as x3
+   * - y4
+     - 728636f
+     - make check-1.3 and make signoff-1.3 from a clean checkout beside y2: release 1.3, final DEF equal to its checksum, SIGNOFF PASS
+     - as x3
+     - 0
+     - as x3
+     - 0
+     - 0
+     - as x3
+   * - y5
+     - 98c02c5
+     - make signoff from a clean checkout: release 1.4, SIGNOFF PASS and every project check passing
+     - +73.5 (extracted)
+     - 0
+     - +22.6 / +4.9 (extracted)
+     - 2 edges within the reserve
+     - 0
+     - as x3
+   * - y6
+     - 98c02c5
+     - make release on y5's build: SIGNOFF PASS
+     - as y5
+     - 0
+     - as y5
+     - as y5
+     - 0
+     - as y5
+   * - y7
+     - 98c02c5
+     - .ci/run with an empty HOME: 8 passed, 0 failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records:
 
@@ -337,3 +391,5 @@ Records:
 * `x1: release 1.3 layouts with spare cells and decap cells <x1_layouts_1_3.rst>`_
 * `x2: sign-off of release 1.3 <x2_signoff_1_3.rst>`_
 * `x3 to x5: sign-off and release sign-off of release 1.3, and release 2.0's whole sign-off <x3_x5_signoff_1_3.rst>`_
+* `y1: release 1.4 ECO trials and the cells of each layout stage <y1_eco_trials_1_4.rst>`_
+* `y2 to y7: sign-off and release sign-off of release 1.4, release 1.3's sign-off and CI <y2_y7_signoff_1_4.rst>`_
