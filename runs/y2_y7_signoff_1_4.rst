@@ -16,7 +16,10 @@ own, four layout threads and six sign-off jobs.
   commit of release 1.4. Exit 0. The release 1.3 build inside it rebuilt
   the final DEF to the released checksum (6fa23c39).
 * y6: ``make release`` on y5's build.
-* y7: ``.ci/run`` with an empty HOME at commit 98c02c5.
+* y7: ``.ci/run`` with an empty HOME at commit 98c02c5. After the records
+  were committed, ``.ci/run`` ran again with an empty HOME on a clean clone
+  of commit f6b6c03, with no build link: ``ci: 8 passed, 0 failed`` in about
+  6 minutes.
 
 y5's sign-off::
 
