@@ -400,7 +400,8 @@ Hand-off views
 ==============
 
 The block is handed off as the views below, all built from the signed-off
-routed layout. ``make r13-views`` writes release 1.3's into
+routed layout. ``make r14-views`` writes release 1.4's into
+``build/ashtarak_gme_r14/views/``, ``make r13-views`` release 1.3's into
 ``build/ashtarak_gme_r13/views/``, ``make r20-views`` release 2.0's into
 ``build/ashtarak_gme_r20/views/``, ``make r12-views`` release 1.2's into
 ``build/ashtarak_gme_r12/views/``, ``make eco-views`` release 1.1's into
@@ -448,9 +449,10 @@ view is rebuilt only when the content of its inputs changes.
 
 The first line of the abstract and of each timing view names the make target
 that wrote it. The abstract and the two timing views are also kept in the
-repository, release 1.3's under ``views/``, release 2.0's under
-``views/2.0/``, release 1.2's under ``views/1.2/``, release 1.1's under ``views/1.1/`` and release 1.0's under
-``views/1.0/``. ``make r13-release-views``, ``make r20-release-views``, ``make r12-release-views``,
+repository, release 1.4's under ``views/``, release 1.3's under
+``views/1.3/``, release 2.0's under ``views/2.0/``, release 1.2's under
+``views/1.2/``, release 1.1's under ``views/1.1/`` and release 1.0's under
+``views/1.0/``. ``make r14-release-views``, ``make r13-release-views``, ``make r20-release-views``, ``make r12-release-views``,
 ``make eco-release-views`` and ``make release-views-1.0`` copy the built
 ones there, and the sign-off's rebuilt
 check fails when a kept view differs from the one just built (Liberty
