@@ -339,8 +339,9 @@ carry the full-frame parameters, never the proxy ones.
 
 cand_ready is high while CTRL.enable is 1, the core is out of reset and the
 candidate queue has room. The depth of the queue is not part of the interface.
-While CTRL.enable is 0 no candidate is accepted, and once the write that clears
-it has been answered on axi_bvalid, cand_ready stays low.
+A write that clears CTRL.enable acts at the edge that completes its address and
+data. A candidate can still be taken at that edge, and none is taken at a later
+edge until enable is set again.
 
 At the handshake the block captures, with the candidate, the picture width and
 height, the refine step and the refine enable. These settings hold through the
@@ -394,7 +395,8 @@ Refinement
 For each accepted candidate the block proceeds as follows.
 
 #. It quantizes the candidate and checks its shear. An invalid shear gives a
-   rejected result at once.
+   rejected result without a pass, offered within 32 cycles of the handshake
+   when no earlier candidate is in the block.
 #. Pass 0 scores the quantized model, which becomes the best model, and its
    error the best error.
 #. If refine enable is 0, the result is sent with one pass.
@@ -557,7 +559,8 @@ offsets within a 4 KB space. Unused bits read 0.
      - FILL_WAITS
      - RO
      - 0
-     - Cycles in which the next block waited for its tile's fill
+     - Cycles in which the next block waited for its tile's fill, stall
+       cycles and the first tile of each pass included
    * - 0x024
      - CONFIG
      - RO
@@ -583,23 +586,32 @@ offsets within a 4 KB space. Unused bits read 0.
      - 0
      - Reads 0, writes are ignored
 
-The reset values of STATUS[0], STATUS[1] and STATUS[3] follow the core's own
-state. STATUS[1] is 1 while the core's synchronized reset is asserted. The five
-counters (CANDIDATES, PASSES, STALLS, FILL_WAITS and REJECTS) are 32 bits wide, count in the core domain, wrap at 2\ :sup:`32` and
-are cleared by a core reset only. KEPT counts in the same way, but it is 8 bits
-wide and wraps at 256. It counts one at the edge at which the refine sequencer
-keeps a trial, so a read in the middle of a candidate returns the trials kept
-so far. A candidate has at most 16 trials, so if you read KEPT at least once
+STATUS[0], STATUS[1] and STATUS[3] give the core's state at the edge at which
+the read is accepted, and their reset values follow that state. STATUS[1] is 1
+while the core's synchronized reset is asserted. The five counters
+(CANDIDATES, PASSES, STALLS, FILL_WAITS and REJECTS) are 32 bits wide, count
+in the core domain, wrap at 2\ :sup:`32` and are cleared by a core reset only.
+KEPT counts in the same way, but it is 8 bits wide and wraps at 256.
+
+PASSES counts a pass once its error total is final, after its last beat and
+before the result of its candidate is offered. KEPT counts a kept trial at the
+same point, so a read in the middle of a candidate returns the trials kept so
+far. A candidate has at most 16 trials, so if you read KEPT at least once
 every 15 candidates, the difference between two reads modulo 256 is the exact
 number of trials kept between them. The counters are read as synchronous
-paths, and a read returns the value at the edge at which it was accepted. The identity
-result is never rejected, so it never counts in REJECTS. In the two or three
-core_clk edges after core_rst_n falls, before the synchronized reset acts,
-REJECTS can count a rejected result at each edge at which res_ready is high,
-although res_valid is already low, and KEPT can count a trial that the
-refine sequencer keeps in the same edges. Both are cleared at the edge after
-them, so a read accepted in that window can return more than the results
-taken or the trials kept.
+paths, and a read returns the value at the edge at which it was accepted,
+without an event counted at that same edge. The identity result is never
+rejected, so it never counts in REJECTS.
+
+In the two or three core_clk edges after core_rst_n falls, before the
+synchronized reset acts, three counters can count events that the ports do
+not show. CANDIDATES can count a candidate at each edge at which cand_valid is
+high, although cand_ready is already low. REJECTS can count a rejected result
+at each edge at which res_ready is high, although res_valid is already low.
+KEPT can count a trial that the refine sequencer keeps in the same edges. All
+three are cleared at the edge after them, so a read accepted in that window
+can return more than the candidates accepted, the results taken or the trials
+kept.
 
 The slave takes one write and one read at a time. A write needs both its
 address and its data, which may come in either order or together, and its
@@ -674,7 +686,8 @@ resource, or states that their order is free.
    * - Register write or AXI reset after a candidate handshake
      - The accepted candidate keeps its captured settings.
    * - CTRL.enable cleared while cand_valid is high
-     - The candidate is not taken until enable is set again.
+     - A candidate offered at the edge at which the write acts is taken. A
+       later one is not taken until enable is set again.
    * - Refill write and a read of the same bank in one cycle
      - The read wins and the word waits in its write queue. A full queue
        forces its write, and the read that it displaces is repeated in the
@@ -690,4 +703,5 @@ resource, or states that their order is free.
    * - axi_rst_n falls during an AXI transaction
      - The transaction is dropped without a response.
    * - Counter read while the core updates the counter
-     - The read returns the value at the edge at which it was accepted.
+     - The read returns the value at the edge at which it was accepted,
+       without an event counted at that same edge.
