@@ -347,13 +347,14 @@ foreach half {low high} {
     if {![string match "*.${half}\\\[*" $name]} continue
     set inst [find_inst $name]
     lassign [$inst getLocation] x y
-    lappend flops [list $y [expr {($y / round($scan_band_height * $dbu)) % 2 ? -$x : $x}] $inst]
+    set band [expr {$y / round($scan_band_height * $dbu)}]
+    lappend flops [list $band [expr {$band % 2 ? -$x : $x}] $inst]
     incr sum_x $x
     incr sum_y $y
   }
   set center_x [expr {$sum_x / [llength $flops]}]
   set center_y [expr {$sum_y / [llength $flops]}]
-  set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $flops]] { lindex $entry 2 }]
+  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] { lindex $entry 2 }]
 
   set nearest ""
   set best 0

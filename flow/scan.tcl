@@ -103,7 +103,10 @@ proc stitch_scan_chains {chains band_height first_stage_pattern} {
 
   set chain_index 0
   foreach {clock count} [list core_clk $core_chains axi_clk $axi_chains] {
-    set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $flops $clock]]] { lindex $entry 2 }]
+    # Order by band, then along the band
+    # lsort is stable, so the outer sort on the band decides and the key
+    # orders the flops within each band.
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $clock]]] { lindex $entry 2 }]
     set size [llength $ordered]
     for {set part 0} {$part < $count} {incr part} {
       set chain [lrange $ordered [expr {$part * $size / $count}] [expr {($part + 1) * $size / $count - 1}]]

@@ -38,6 +38,8 @@ set target_halo 2.0
 set target_top_layer M7
 set target_supply_layer M9
 set target_chains 16
+set target_scan_hop_bands 0.5
+set target_scan_hop_pitches 2.0
 set left_ports {fill_* axi_* core_clk axi_clk core_rst_n axi_rst_n scan_*}
 set bottom_ports {cand_* res_*}
 
@@ -518,6 +520,7 @@ foreach inst [$block getInsts] {
 }
 set faults {}
 set lengths {}
+set hops {}
 set stitched 0
 for {set index 0} {$index < $target_chains} {incr index} {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
@@ -529,9 +532,16 @@ for {set index 0} {$index < $target_chains} {incr index} {
   set length 0
   set clocks {}
   set last ""
+  set distance 0
+  set previous ""
   while {[llength $loads] == 1 && [lindex $loads 0 0] eq "flop"} {
     set flop [lindex $loads 0 1]
     set name [$flop getName]
+    set box [$flop getBBox]
+    if {$previous ne ""} {
+      set distance [expr {$distance + abs([$box xCenter] - [lindex $previous 0]) + abs([$box yCenter] - [lindex $previous 1])}]
+    }
+    set previous [list [$box xCenter] [$box yCenter]]
     if {![dict exists $flops $name]} {
       lappend faults "chain $index meets the unused spare $name"
       break
@@ -559,6 +569,9 @@ for {set index 0} {$index < $target_chains} {incr index} {
     lappend faults "chain $index ends on the synchronizer stage $last"
   }
   lappend lengths "[dict keys $clocks]:$length"
+  if {$length > 1} {
+    lappend hops [list $index [um $distance] [expr {[um $distance] / ($length - 1)}]]
+  }
 }
 set loose [llength [lsearch -all [dict values $flops] 0]]
 if {!$stitched && !$placed} {
@@ -566,6 +579,35 @@ if {!$stitched && !$placed} {
 } else {
   judge scan_chains [expr {![llength $faults] && !$loose}] \
     [format "%d flops, %d outside a chain, lengths %s %s" [dict size $flops] $loose $lengths [lrange $faults 0 3]]
+}
+
+# Check the scan wire
+# Each chain's flop-to-flop distance, taken between cell centres, is held
+# to a mean hop of half the stitching band's height plus two flop pitches.
+# The pitch is the side of the core area, macros aside, that each chain
+# flop has to itself.
+if {$stitched} {
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set macro_area [expr {$macro_area + [um [[$inst getBBox] getDX]] * [um [[$inst getBBox] getDY]]}]
+    }
+  }
+  set flop_pitch [expr {sqrt(($l_area - $macro_area) / [dict size $flops])}]
+  set hop_bound [expr {$target_scan_hop_bands * $scan_band_height + $target_scan_hop_pitches * $flop_pitch}]
+  set total 0.0
+  set worst {}
+  foreach entry $hops {
+    lassign $entry index distance mean
+    set total [expr {$total + $distance}]
+    if {![llength $worst] || $mean > [lindex $worst 2]} {
+      set worst $entry
+    }
+    puts [format "Scan wire: chain %2d, %8.1f um, %5.2f um a hop" $index $distance $mean]
+  }
+  judge scan_wire [expr {[llength $worst] && [lindex $worst 2] <= $hop_bound}] \
+    [format "%.1f mm in all, worst chain %s at %.2f um a hop, bound %.2f um (band %.1f um, flop pitch %.2f um)" \
+      [expr {$total / 1000.0}] [lindex $worst 0] [lindex $worst 2] $hop_bound $scan_band_height $flop_pitch]
 }
 
 # Check the port buffers
