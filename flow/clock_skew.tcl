@@ -16,6 +16,7 @@ read_db $build/route/route.odb
 set ::clock_tree_built 1
 read_mode_constraints func
 set_propagated_clock [all_clocks]
+check_sram_hold_uncertainty Skew
 source $platform/setRC.tcl
 file mkdir $build/skew
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -187,6 +187,7 @@ if {$metal_fixes} {
 # the constraints find once the tree is built.
 read_mode_constraints func
 set_propagated_clock [all_clocks]
+check_sram_hold_uncertainty "Clock tree"
 estimate_parasitics -placement
 
 # Report the trees

@@ -7,6 +7,7 @@ read_db $build/route/route.odb
 set ::clock_tree_built 1
 read_mode_constraints func
 set_propagated_clock [all_clocks]
+check_sram_hold_uncertainty Final
 source $platform/setRC.tcl
 
 # Take the clock skew stage's swaps

@@ -5,8 +5,9 @@ source flow/setup.tcl
 # Read clock tree
 read_db $build/cts/cts.odb
 set ::clock_tree_built 1
-read_constraints [lindex [dict get $mode_constraints func] 0]
+read_mode_constraints func
 set_propagated_clock [all_clocks]
+check_sram_hold_uncertainty Route
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers

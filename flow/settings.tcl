@@ -30,6 +30,12 @@ if {$relayout} {
   dict append mode_constraints shift " constraints/sram_hold.sdc"
 }
 
+# SRAM clock pins' hold uncertainty
+# Every stage that repairs or reports timing reads it back, so a stage that
+# reads only part of the mode's list fails. It is the clock's 8 ps, plus the
+# SRAM hold margin's 15 ps where the list holds that file.
+set sram_hold_uncertainty [expr {$relayout ? 23.0 : 8.0}]
+
 # Kit views
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {L R SL} { subst {$platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef} }]

@@ -84,6 +84,25 @@ proc read_mode_constraints {mode} {
   }
 }
 
+# Check the SRAM clock pins' hold uncertainty
+# The figure is read back from the worst hold path into an SRAM input, as
+# the stage's constraints give it.
+proc check_sram_hold_uncertainty {stage} {
+  global sram_hold_uncertainty
+  set srams [get_cells -filter "ref_name == fakeram_256x64" *]
+  set inputs [get_pins -of_objects $srams -filter "direction == input && name != clk"]
+  sta::redirect_string_begin
+  report_checks -path_delay min -to $inputs -format full_clock_expanded
+  set report [sta::redirect_string_end]
+  if {![regexp {\n\s*([-0-9.]+)\s+[-0-9.]+\s+clock uncertainty} $report -> uncertainty]} {
+    error "$stage: the hold report of the SRAM inputs gives no clock uncertainty"
+  }
+  puts [format "%s: SRAM clock pins' hold uncertainty %.1f ps, %.1f ps wanted" $stage $uncertainty $sram_hold_uncertainty]
+  if {abs($uncertainty - $sram_hold_uncertainty) > 0.05} {
+    error [format "%s times the SRAM inputs' hold with %.1f ps of uncertainty, not %.1f ps" $stage $uncertainty $sram_hold_uncertainty]
+  }
+}
+
 # Name a port's buffer
 proc port_buffer_name {port} {
   return "portbuf_[string map {[ _ ] {}} $port]"
