@@ -86,11 +86,10 @@ stall_slack: $(BLOCK_DIR)/place/place.odb
 	grep -h "^Stall slack:" $(BLOCK_DIR)/place/stall_slack.log
 
 # Floorplan and scan targets of the placed and the final block
-# After a metal-only ECO, the spares that it used count as chain members.
 # $(call check_floorplan,DATABASE,LOG[,SPEF])
 .PHONY: check_floorplan check_floorplan_final
 define check_floorplan
-	LAYOUT_DB=$(abspath $(1)) SPEF_FILE=$(if $(3),$(abspath $(3))) USED_SPARES=$(if $(METAL_ECO),$(abspath $(USED_SPARES))) \
+	LAYOUT_DB=$(abspath $(1)) SPEF_FILE=$(if $(3),$(abspath $(3))) \
 	  $(call lay_out,scripts/check_floorplan.tcl,$(2)) \
 	  || { grep -h "^PASS\|^FAIL\|^NOTE\|rror" $(2); exit 1; }
 	grep -h "^PASS\|^FAIL\|^NOTE" $(2)
@@ -174,7 +173,7 @@ $(BLOCK_DIR)/route/route.odb: $(BLOCK_DIR)/route/inputs.sha256
 # Clock skew ECO on the routed layout
 # Release 1.3 only: a list of clock buffers to swap to another threshold
 # voltage, which finish applies.
-SKEW_ECO := $(if $(METAL_ECO),,$(filter 1.3,$(LAYOUT_VARIANT)))
+SKEW_ECO := $(filter 1.3,$(LAYOUT_VARIANT))
 SKEW_SWAPS := $(if $(SKEW_ECO),$(BLOCK_DIR)/skew/clock_swaps.txt)
 SKEW_INPUTS := $(BLOCK_DIR)/route/route.odb $(LAYOUT_SCRIPTS) flow/clock_skew.tcl $(CONSTRAINTS)
 
@@ -190,11 +189,7 @@ $(BLOCK_DIR)/skew/clock_swaps.txt: $(BLOCK_DIR)/skew/inputs.sha256
 	grep -h "^Skew:" $(@D)/skew.log
 
 # Fill, extraction and final timing
-# A metal-only ECO writes the final files from an earlier release's final
-# layout instead (METAL_ECO, see flow/release14.mk).
 FINAL_FILES := $(addprefix $(BLOCK_DIR)/final/final,.odb .def .v .spef .sdc)
-
-ifeq ($(METAL_ECO),)
 FINISH_INPUTS := $(BLOCK_DIR)/route/route.odb $(SKEW_SWAPS) $(LAYOUT_SCRIPTS) flow/finish.tcl $(CONSTRAINTS)
 
 $(BLOCK_DIR)/final/inputs.sha256: $(BLOCK_DIR)/route/route.odb $(SKEW_SWAPS) FORCE
@@ -204,7 +199,6 @@ $(FINAL_FILES) &: $(BLOCK_DIR)/final/inputs.sha256
 	$(call lay_out,flow/finish.tcl,$(BLOCK_DIR)/final/finish.log) \
 	  || { tail -20 $(BLOCK_DIR)/final/finish.log; exit 1; }
 	grep -h "^Final:" $(BLOCK_DIR)/final/finish.log
-endif
 
 # GDS merged with the cell layouts
 # KLayout streams the DEF with the kit's layer map and fills each cell with
@@ -266,6 +260,25 @@ release-views: $(addprefix $(BLOCK_DIR)/views/,$(RELEASE_VIEWS))
 	mkdir -p $(RELEASE_VIEWS_DIR)
 	cp $^ $(RELEASE_VIEWS_DIR)/
 	@echo "Views: copied $(RELEASE_VIEWS) into $(RELEASE_VIEWS_DIR)/"
+
+# Abstract against the frozen one
+# The chip places the block by its abstract, which must not change.
+.PHONY: check_abstract
+FROZEN_ABSTRACT ?= views/1.1/$(DESIGN_TOP).lef
+check_abstract: $(BLOCK_DIR)/views/$(DESIGN_TOP).lef
+	@if cmp -s $< $(FROZEN_ABSTRACT); then \
+	  echo "PASS abstract              $< equals $(FROZEN_ABSTRACT)"; \
+	else \
+	  echo "FAIL abstract              $< differs from $(FROZEN_ABSTRACT)"; diff $(FROZEN_ABSTRACT) $< | head -20; exit 1; \
+	fi
+
+# SRAM input hold of the final layout
+.PHONY: sram_hold
+sram_hold: $(BLOCK_DIR)/final/final.odb $(BLOCK_DIR)/final/final.spef
+	LAYOUT_DB=$(abspath $<) SPEF_FILE=$(abspath $(BLOCK_DIR)/final/final.spef) \
+	  $(call lay_out,scripts/report_sram_hold.tcl,$(BLOCK_DIR)/final/report_sram_hold.log) \
+	  || { grep -h "^SRAM hold:\|^PASS\|^FAIL\|rror" $(BLOCK_DIR)/final/report_sram_hold.log; exit 1; }
+	grep -h "^SRAM hold:\|^PASS\|^FAIL" $(BLOCK_DIR)/final/report_sram_hold.log
 
 # Views as the chip reads them
 # Each corner is timed twice: the block from its routed database, and a

@@ -39,17 +39,17 @@ sdc = ["constraints/func.sdc", "constraints/sram_hold.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/sram_hold.sdc"]
 
-# Hand-off views of release 1.4, kept in views/
+# Hand-off views of release 1.4, kept in views/1.4/
 [[rebuilt]]
-committed = "views/ashtarak_gme.lef"
+committed = "views/1.4/ashtarak_gme.lef"
 built = "$build/ashtarak_gme_r14/views/ashtarak_gme.lef"
 
 [[rebuilt]]
-committed = "views/ashtarak_gme_SS.lib"
+committed = "views/1.4/ashtarak_gme_SS.lib"
 built = "$build/ashtarak_gme_r14/views/ashtarak_gme_SS.lib"
 
 [[rebuilt]]
-committed = "views/ashtarak_gme_FF.lib"
+committed = "views/1.4/ashtarak_gme_FF.lib"
 built = "$build/ashtarak_gme_r14/views/ashtarak_gme_FF.lib"
 
 # Memories
