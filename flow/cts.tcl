@@ -137,13 +137,16 @@ foreach pin $sram_pins {
   puts [format "Clock tree: %s clocked from %s, one level above %s" [$sram getName] [$feed getName] [$nearest getName]]
 }
 
-# Balance axi_clk to core_clk at the fast corner
+# Balance axi_clk to core_clk
 # The two trees share no buffer, so every crossing sees their whole
 # difference. Delay buffers at the axi_clk root bring its mean register
-# arrival to that of core_clk, where hold is tightest.
+# arrival to that of core_clk at the balance corners.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-set core_arrival [mean_clock_arrival core_clk $balance_corner]
+set core_arrival 0.0
+foreach corner $balance_corners {
+  set core_arrival [expr {$core_arrival + [mean_clock_arrival core_clk $corner] / [llength $balance_corners]}]
+}
 # The delay buffers go beside the clock pin, or beside its port buffer,
 # whose loads they then take over.
 if {$port_buffers} {
@@ -156,7 +159,10 @@ if {$port_buffers} {
 }
 set delays 0
 while {1} {
-  set gap [expr {$core_arrival - [mean_clock_arrival axi_clk $balance_corner]}]
+  set gap $core_arrival
+  foreach corner $balance_corners {
+    set gap [expr {$gap - [mean_clock_arrival axi_clk $corner] / [llength $balance_corners]}]
+  }
   if {$gap < $balance_tolerance} break
   if {$port_buffers} {
     set axi_net [[[$block findInst [port_buffer_name axi_clk]] findITerm Y] getNet]
@@ -173,7 +179,7 @@ while {1} {
   estimate_parasitics -placement
   incr delays
 }
-puts [format "Clock tree: %d delay buffers on axi_clk, %.1f ps from core_clk at the %s corner" $delays $gap $balance_corner]
+puts [format "Clock tree: %d delay buffers on axi_clk, %.1f ps from core_clk over the %s corners" $delays $gap [join $balance_corners " and "]]
 
 # Repair clock nets and legalize
 repair_clock_nets

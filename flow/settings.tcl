@@ -232,13 +232,26 @@ set sram_buffer_at_branch $relayout
 # buffer and wire on one branch made its leaves the latest of the tree.
 set srams_per_branch 2
 set clock_delay_buffer BUFx2_ASAP7_75t_L
-set balance_corner fast
-# Delay buffers go in while axi_clk's mean register arrival at the balance
-# corner is at least the tolerance, in ps, ahead of core_clk's. In release
-# 2.0's first sign-off the loop stopped with axi_clk 2.7 ps late on placement
-# estimates, and the routed tree had it 9.6 ps late at FF and at 302.8 ps at
-# SS, over the clock plan's 300 ps, so release 2.0 stops one buffer sooner.
-set balance_tolerance [expr {$layout_variant eq "2.0" ? 12 : 4}]
+# Delay buffers go in while axi_clk's mean register arrival, averaged over
+# the balance corners, is at least the tolerance, in ps, ahead of core_clk's.
+# In release 2.0's first sign-off the loop stopped with axi_clk 2.7 ps late on
+# placement estimates, and the routed tree had it 9.6 ps late at FF and at
+# 302.8 ps at SS, over the clock plan's 300 ps, so release 2.0 stops one
+# buffer sooner. Each delay buffer adds about 18 ps at SS and 10 ps at FF. In
+# release 1.4.1's first layout the loop balanced FF alone, and the routed
+# axi_clk tree came 46.1 ps after core_clk's at SS, over the clock plan's
+# 40 ps, and 10 to 17 ps later against core_clk than its estimate. Release
+# 1.3's recipe therefore balances the mean of both corners and stops 15 ps
+# short.
+set balance_corners fast
+set balance_tolerance 4
+if {$layout_variant eq "2.0"} {
+  set balance_tolerance 12
+}
+if {$layout_variant eq "1.3"} {
+  set balance_corners {slow fast}
+  set balance_tolerance 15
+}
 
 # Clock skew ECO
 # Release 1.3 trims core_clk's skew on the routed layout's extracted
