@@ -48,8 +48,9 @@ early: $(BLOCK_DIR)/place/place.odb
 # Whole sign-off
 # Lays release 1.4.1 out from synthesis to GDS and views, runs the sign-off
 # command on its configuration, then the project's own checks on the final
-# layout and the spare check's planted faults. Every step runs even after a
-# failure, and the target fails if any did. SIGNOFF_FLAGS=--record renews
+# layout and the planted faults of the spare, floorplan and scan checks and
+# of the stages' constraint check. Every step runs even after a failure, and
+# the target fails if any did. SIGNOFF_FLAGS=--record renews
 # the record of figures in runs/.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
@@ -60,6 +61,8 @@ signoff: r141-gds r141-views
 	signoff run $(R141_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(R141_MAKE) final-checks || status=1; \
 	$(R141_MAKE) faulty_spares || status=1; \
+	$(R141_MAKE) faulty_floorplan || status=1; \
+	$(R141_MAKE) faulty_constraints || status=1; \
 	exit $$status
 
 # Release sign-off

@@ -103,17 +103,19 @@ check_floorplan_final: $(BLOCK_DIR)/final/floorplan.passed
 	grep -h "^PASS\|^FAIL\|^NOTE" $(BLOCK_DIR)/final/check_floorplan.log
 
 # Faulty floorplans for the floorplan check
-# Each database is the placed block but for one fault on the first fill_data
-# input: a second cell pin on the port net, or the port buffer cut from it.
-# The check must fail on each with a FAIL line on the port buffers, since an
-# error of another kind proves nothing about the rule.
-FLOORPLAN_FAULTS ?= second_load unconnected
+# Each database is the placed block but for one fault: on the first
+# fill_data input a second cell pin on the port net, or the port buffer cut
+# from it, or the core_clk chains stitched column by column. The check must fail
+# on each with a FAIL line of the fault's own rule (port buffers, scan wire),
+# since an error of another kind proves nothing about the rule.
+FLOORPLAN_FAULTS ?= second_load unconnected column_chains
 FAULTY_FLOORPLAN := $(BLOCK_DIR)/faulty_floorplan
 
 .PHONY: faulty_floorplan
 faulty_floorplan: $(BLOCK_DIR)/place/place.odb
 	status=0; \
 	for fault in $(FLOORPLAN_FAULTS); do \
+	  rule=$$(if [ $$fault = column_chains ]; then echo scan_wire; else echo port_buffers; fi); \
 	  folder=$(abspath $(FAULTY_FLOORPLAN))/$$fault; \
 	  mkdir -p $$folder; \
 	  FLOORPLAN_FAULT=$$fault LAYOUT_DB=$(abspath $<) FAULTY_DB=$$folder/faulty.odb \
@@ -122,15 +124,25 @@ faulty_floorplan: $(BLOCK_DIR)/place/place.odb
 	  grep -h "^Faulty floorplan:" $$folder/faulty_floorplan.log; \
 	  if LAYOUT_DB=$$folder/faulty.odb SPEF_FILE= $(call lay_out,scripts/check_floorplan.tcl,$$folder/check_floorplan.log); then \
 	    echo "FAIL faulty floorplan $$fault: the check passes"; status=1; \
-	  elif ! grep -q "^FAIL port_buffers" $$folder/check_floorplan.log; then \
+	  elif ! grep -q "^FAIL $$rule " $$folder/check_floorplan.log; then \
 	    grep -h "^FAIL\|rror" $$folder/check_floorplan.log; \
-	    echo "FAIL faulty floorplan $$fault: the check fails without a port buffer fault"; status=1; \
+	    echo "FAIL faulty floorplan $$fault: the check fails without a $$rule fault"; status=1; \
 	  else \
 	    grep -h "^FAIL" $$folder/check_floorplan.log; \
 	    echo "PASS faulty floorplan $$fault: the check fails"; \
 	  fi; \
 	done; \
 	exit $$status
+
+# Faulty constraint reading for the stages' SRAM hold uncertainty check
+# A session that reads the func mode's first file alone, as the routing
+# stage once did, must stop on the check.
+.PHONY: faulty_constraints
+faulty_constraints: $(BLOCK_DIR)/cts/cts.odb
+	mkdir -p $(BLOCK_DIR)/faulty_constraints
+	LAYOUT_DB=$(abspath $<) $(call lay_out,scripts/faulty_constraints.tcl,$(BLOCK_DIR)/faulty_constraints/faulty_constraints.log) \
+	  || { grep -h "^Faulty\|^FAIL\|rror" $(BLOCK_DIR)/faulty_constraints/faulty_constraints.log; exit 1; }
+	grep -h "^Faulty constraints: .*SRAM\|^PASS" $(BLOCK_DIR)/faulty_constraints/faulty_constraints.log
 
 # Slack of the paths between core_clk and axi_clk, with the clock pin skew
 .PHONY: crossing_slack

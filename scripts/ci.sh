@@ -15,8 +15,8 @@ steps=(
 # Release 1.4.1's layout, beside them
 # The rebuild has a build folder of its own and the thread count of its
 # recorded checksum. The quick checks then run on it in the same folder.
-layout_checks=("r141-check_floorplan" "r141-early" "r141-equiv" "r141-report_clocks" "r141-spares"
-  "r141-check_floorplan_final" "r141-scan_shift")
+layout_checks=("r141-check_floorplan" "r141-faulty_floorplan" "r141-faulty_constraints" "r141-early" "r141-equiv"
+  "r141-report_clocks" "r141-spares" "r141-check_floorplan_final" "r141-scan_shift")
 build=${BUILD:-build}
 layout_build="$build/ci/layout"
 mkdir -p "$build/ci"
@@ -56,7 +56,7 @@ else
   failed=$((failed + 1))
   tail -20 "$build/ci/layout.log"
 fi
-grep -h "^PASS\|^FAIL\|^===\|^Scan wire\|SRAM clock pins" "$build/ci/layout.log"
+grep -h "^PASS\|^FAIL\|^===\|SRAM clock pins" "$build/ci/layout.log" | grep -v "port_buffers\|port_distance\|pin_capacitance"
 echo "=== check-1.4.1 and the layout checks: $result"
 
 echo "ci: $passed passed, $failed failed"

@@ -4,8 +4,11 @@
 # second_load: the first fill_data input's net also reaches the cell pin
 # that its port buffer drives.
 # unconnected: the first fill_data input's buffer is cut from the port.
+# column_chains: the core_clk chains are stitched again with the two sorts
+# of the band order swapped, so that each runs through the bands column by
+# column.
 set fault $::env(FLOORPLAN_FAULT)
-if {$fault ni {second_load unconnected}} {
+if {$fault ni {second_load unconnected column_chains}} {
   error "unknown fault $fault"
 }
 set faulty_db $::env(FAULTY_DB)
@@ -16,6 +19,83 @@ set layout $::env(LAYOUT_DB)
 puts "Faulty floorplan: $fault, reading $layout"
 read_db $layout
 set block [ord::get_db_block]
+
+if {$fault eq "column_chains"} {
+
+  # Trace the core_clk chains from their scan_in ports
+  # Each SI hangs on the previous flop's QN net or on buffers and inverters
+  # of it. Chain 15 holds the axi_clk flops and is left alone.
+  proc next_flop {net} {
+    set todo [list $net]
+    while {[llength $todo]} {
+      set todo [lassign $todo current]
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $inst
+        }
+        if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          lappend todo [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    return ""
+  }
+  set chains {}
+  set pool {}
+  set dbu [$block getDbUnitsPerMicron]
+  set band [expr {round($scan_band_height * $dbu)}]
+  for {set index 0} {$index < $scan_chains - 1} {incr index} {
+    set start [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set flops {}
+    set flop [next_flop $start]
+    while {$flop ne ""} {
+      lappend flops $flop
+      lassign [$flop getLocation] x y
+      set row [expr {$y / $band}]
+      lappend pool [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+      set flop [next_flop [[$flop findITerm QN] getNet]]
+    }
+    set scan_out ""
+    foreach iterm [[[$block findBTerm "scan_out\[$index\]"] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set scan_out [[$iterm getInst] findITerm A]
+      }
+    }
+    if {[llength $flops] < 2 || $scan_out eq ""} {
+      error "chain $index holds [llength $flops] flops and ends on '$scan_out'"
+    }
+    lappend chains [list [[[lindex $flops 0] findITerm SI] getNet] [llength $flops] $scan_out]
+  }
+
+  # Stitch them again with the key sorted last
+  # The sort on the key then decides, and every chain runs through the bands
+  # column by column.
+  set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $pool]] { lindex $entry 2 }]
+  set next 0
+  foreach chain $chains {
+    lassign $chain previous length scan_out
+    foreach flop [lrange $ordered $next [expr {$next + $length - 1}]] {
+      [$flop findITerm SI] disconnect
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    incr next $length
+    set out_buffer [$scan_out getInst]
+    set held [$out_buffer isDoNotTouch]
+    $out_buffer setDoNotTouch 0
+    $scan_out disconnect
+    $scan_out connect $previous
+    $out_buffer setDoNotTouch $held
+  }
+  puts "Faulty floorplan: [llength $ordered] flops of [llength $chains] core_clk chains stitched again with the key sorted last"
+
+  file mkdir [file dirname $faulty_db]
+  write_db $faulty_db
+  puts "Faulty floorplan: wrote $faulty_db"
+  exit
+}
 
 # Find the port and its buffer
 set ports {}
