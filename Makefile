@@ -50,8 +50,8 @@ early: $(BLOCK_DIR)/place/place.odb
 # command on its configuration, then the project's own checks on the final
 # layout and the planted faults of the spare, floorplan and scan checks and
 # of the stages' constraint check. Every step runs even after a failure, and
-# the target fails if any did. SIGNOFF_FLAGS=--record renews
-# the record of figures in runs/.
+# the target fails if any did. SIGNOFF_FLAGS=--record renews the record of
+# figures in runs/.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 FINAL_DB := $(abspath $(BLOCK_DIR)/final/final.odb)

@@ -56,7 +56,7 @@ else
   failed=$((failed + 1))
   tail -20 "$build/ci/layout.log"
 fi
-grep -h "^PASS\|^FAIL\|^===\|SRAM clock pins" "$build/ci/layout.log" | grep -v "port_buffers\|port_distance\|pin_capacitance"
+grep -h "^PASS\|^FAIL\|^===\|SRAM clock pins\|^SCAN SHIFT\|Verdict:" "$build/ci/layout.log" | grep -v "port_buffers\|port_distance\|pin_capacitance"
 echo "=== check-1.4.1 and the layout checks: $result"
 
 echo "ci: $passed passed, $failed failed"
