@@ -95,3 +95,19 @@ ashtarak_gme_r14,setup_slack_ns,0.073521
 ashtarak_gme_r14,synth_cells,49777
 ashtarak_gme_r14,timed_endpoints,58734
 ashtarak_gme_r14,wire_length_um,802371
+ashtarak_gme_r141,bench_block_cycles,32.05
+ashtarak_gme_r141,bench_workload_end_ns,523229
+ashtarak_gme_r141,bench_workload_start_ns,110
+ashtarak_gme_r141,cell_area_um2,10141
+ashtarak_gme_r141,core_area_um2,26481.9
+ashtarak_gme_r141,die_area_um2,27919
+ashtarak_gme_r141,excepted_endpoints,62
+ashtarak_gme_r141,exceptions,6
+ashtarak_gme_r141,hold_slack_ns,0.007483
+ashtarak_gme_r141,max_delays_ns,13.5
+ashtarak_gme_r141,period_ns,1
+ashtarak_gme_r141,power_mw,60.0819
+ashtarak_gme_r141,setup_slack_ns,0.087517
+ashtarak_gme_r141,synth_cells,49777
+ashtarak_gme_r141,timed_endpoints,58734
+ashtarak_gme_r141,wire_length_um,382523
