@@ -17,8 +17,10 @@ specification.
 These notes describe release 1.2, the 1.0 GHz grade. The section The 1.2 GHz
 grade gives what differs in release 2.0, and the section Release 1.3, ready
 for metal-only fixes, what differs in release 1.3, the 1.0 GHz grade laid out
-again with spare cells, and the section Release 1.4, the KEPT register in
-metal, what release 1.4 changes in release 1.3's metal layers. Release 1.2 has the function and registers of
+again with spare cells, the section Release 1.4, the KEPT register in
+metal, what release 1.4 changes in release 1.3's metal layers, and the
+section Release 1.4.1, release 1.4 laid out again, what differs in the
+current layout of the 1.0 GHz grade. Release 1.2 has the function and registers of
 release 1.1 (the REJECTS register and the ID's revision 02, Ashtarak-GME
 interface, section Registers), laid out again with a buffer beside every
 port's pin and a wider hold margin at the SRAM inputs. The outline, the pins,
@@ -312,8 +314,8 @@ KEPT register (offset 0x02C, kept refine trials, 8 bits) and reads ID
 0x474D4503. Every cell of release 1.3, fill and decap included, keeps its
 master, place and orientation, and only wires and vias on M1 to M7 change,
 so the base layers of release 1.3 serve release 1.4. The outline, pins,
-abstract (views/ashtarak_gme.lef equals views/1.3/ and views/1.2/ byte for
-byte) and port timing are those of release 1.3, and you integrate it as you
+abstract (views/1.4/ashtarak_gme.lef equals views/1.3/ and views/1.2/ byte
+for byte) and port timing are those of release 1.3, and you integrate it as you
 do release 1.3. The Ashtarak-GME specification, section Release 1.4 plan,
 gives the plan, and eco/1.4/changes.txt lists every rewired pin with its old
 and new net.
@@ -396,18 +398,61 @@ database. A fix must not:
 - change the revision byte without the new value in the RTL, against which
   the netlist is proved.
 
+Release 1.4.1, release 1.4 laid out again
+==========================================
+
+Release 1.4.1 is release 1.4's function (the KEPT register and ID
+0x474D4503) laid out again from synthesis with release 1.3's recipe. The
+outline, pins, ports and abstract are release 1.4's (views/ashtarak_gme.lef
+equals views/1.4/ashtarak_gme.lef byte for byte), so you place it as you
+place release 1.4 and exchange the GDS, netlist, parasitics and timing views.
+Every cell is placed anew. The Ashtarak-GME specification, section Release
+1.4.1 plan, gives the plan.
+
+The scan chains run band by band, so each chain's flops are neighbours and
+the routed block has 383 mm of wire against release 1.4's 803 mm (run z1).
+The chains hold other flops than release 1.4's (see Scan). The routing
+stage's hold repair now keeps the SRAM inputs' 15 ps hold margin, and the
+two clock trees are balanced over both corners (axi_clk 8.8 ps after
+core_clk at SS and 3.3 ps before it at FF). These port figures move against
+release 1.4, and the timing views carry them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (block, extracted, flow's own checks)
+     - Release 1.4 (y5)
+     - Release 1.4.1 (z1)
+   * - core_clk insertion and skew at SS
+     - 279.2 and 31.4 ps
+     - 249.5 and 20.4 ps
+   * - axi_clk insertion at SS
+     - 293.8 ps
+     - 258.2 ps
+   * - Least port group hold at FF
+     - +11.5 ps (AXI inputs)
+     - +9.7 ps (fill inputs)
+   * - Worst crossing hold at FF with 20 ps of pin skew
+     - +26.6 ps
+     - +18.3 ps
+
+The layout holds 525 spare cells in 20 groups (0.83% of the logic cells,
+every register within 27.04 um of a group), all unused, with the kinds and
+names of release 1.3's groups, so a metal-only fix on release 1.4.1 starts
+from whole groups and follows the rules of The next metal-only fix. The
+revision byte is 0x03 on its tie pairs. The layouts of releases 1.0 to 1.4
+and 2.0 are built at commit ca863fb, and their views stay under views/.
+
 Hand-off views
 ==============
 
 The block is handed off as the views below, all built from the signed-off
-routed layout. ``make r14-views`` writes release 1.4's into
-``build/ashtarak_gme_r14/views/``, ``make r13-views`` release 1.3's into
-``build/ashtarak_gme_r13/views/``, ``make r20-views`` release 2.0's into
-``build/ashtarak_gme_r20/views/``, ``make r12-views`` release 1.2's into
-``build/ashtarak_gme_r12/views/``, ``make eco-views`` release 1.1's into
-``build/ashtarak_gme_eco/views/`` and ``make views`` release 1.0's into
-``build/ashtarak_gme/views/`` (``BUILD=FOLDER`` moves the build folder). Each
-view is rebuilt only when the content of its inputs changes.
+routed layout. ``make r141-views`` writes release 1.4.1's into
+``build/ashtarak_gme_r141/views/`` (``BUILD=FOLDER`` moves the build
+folder). Each view is rebuilt only when the content of its inputs changes.
+The views of releases 1.0 to 1.4 and 2.0 are built by the targets that this
+section names at commit ca863fb.
 
 .. list-table::
    :header-rows: 1
@@ -449,18 +494,16 @@ view is rebuilt only when the content of its inputs changes.
 
 The first line of the abstract and of each timing view names the make target
 that wrote it. The abstract and the two timing views are also kept in the
-repository, release 1.4's under ``views/``, release 1.3's under
-``views/1.3/``, release 2.0's under ``views/2.0/``, release 1.2's under
-``views/1.2/``, release 1.1's under ``views/1.1/`` and release 1.0's under
-``views/1.0/``. ``make r14-release-views``, ``make r13-release-views``, ``make r20-release-views``, ``make r12-release-views``,
-``make eco-release-views`` and ``make release-views-1.0`` copy the built
-ones there, and the sign-off's rebuilt
-check fails when a kept view differs from the one just built (Liberty
-figures may differ by 1% or 0.5 ps). The abstract of every release is the
-same file, and ``make r20-check_abstract`` and ``make r12-check_abstract``
-compare release 2.0's with release 1.2's and release 1.2's with release
-1.1's byte for byte. The layout, netlist, parasitics and constraints
-are not kept.
+repository, release 1.4.1's under ``views/``, release 1.4's under
+``views/1.4/``, release 1.3's under ``views/1.3/``, release 2.0's under
+``views/2.0/``, release 1.2's under ``views/1.2/``, release 1.1's under
+``views/1.1/`` and release 1.0's under ``views/1.0/``. ``make
+r141-release-views`` copies the built ones of release 1.4.1 there, and the
+sign-off's rebuilt check fails when a kept view differs from the one just
+built (Liberty figures may differ by 1% or 0.5 ps). The abstract of every
+release is the same file, and ``make r141-check_abstract`` compares release
+1.4.1's with release 1.4's byte for byte. The layout, netlist, parasitics and
+constraints are not kept.
 
 ``make views`` first runs the floorplan check on the final layout and makes
 no view from a layout that fails it, because the abstract frees the declared
@@ -842,11 +885,11 @@ output, so a chain of odd length shifts its data out inverted.
      - Clock
      - Flops each
      - Output
-   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
+   * - 0
      - core_clk
      - 949
      - inverted
-   * - 2, 4, 7, 9, 12, 14
+   * - 1 to 14
      - core_clk
      - 950
      - true
@@ -855,7 +898,11 @@ output, so a chain of odd length shifts its data out inverted.
      - 118
      - true
 
-The axi_clk flops form a chain of their own, so no chain changes clock and no
+The table gives release 1.4.1's chains. Each chain runs band by band over
+horizontal bands 10.8 um high, so its flops are neighbours, and it holds
+other flops, in another order, than the same chain of an earlier release.
+Scan patterns must be generated again from release 1.4.1's netlist. The
+axi_clk flops form a chain of their own, so no chain changes clock and no
 lockup latch is needed. In the functional mode the scan ports have a budget of
 500 ps against their chain's clock, and in the shift mode of 2 ns. The scan
 shift simulation of the final netlist passed on all sixteen chains.
@@ -1046,18 +1093,17 @@ paths to their synchronizers and to the handshake outputs agree within
 and 0, axi_wdata[31:26], axi_bresp, axi_rresp and scan_en, which is held low
 in the functional mode. The views hold no least-period check for axi_clk.
 
-``make faulty_views`` writes two faulty views into
-``build/ashtarak_gme_r12/faulty_views/`` with ``make r12-faulty_views``,
-and the check must fail on each with ``make r12-check_views
-CHECKED_VIEWS=build/ashtarak_gme_r12/faulty_views/drivers`` (or
-``corners``). The first is a slow view with the clock pins' drivers
-counted into its arcs (1.45 ps on core_clk, 1.42 ps on axi_clk behind the
-port buffers), which fails 12 groups as optimistic by 1.07 to 1.49 ps. The
-layout tool's writer leaves the drivers out even when the constraints set
-them, so that fault is put into the view by shifting every clock arc by the
-driver's delay. The second is a fast view written with both corners loaded,
-which took the slow corner's least period (894.10 ps for 535.27 ps) and fails
-on it.
+``make r141-faulty_views`` writes two faulty views into
+``build/ashtarak_gme_r141/faulty_views/``, and the check must fail on each
+with ``make r141-check_views
+CHECKED_VIEWS=build/ashtarak_gme_r141/faulty_views/drivers`` (or
+``corners``). The first is a slow view with the clock pins' drivers counted
+into its arcs, which fails 12 groups as optimistic by 0.80 to 1.30 ps on
+release 1.4.1 (run z1). The layout tool's writer leaves the drivers out even
+when the constraints set them, so that fault is put into the view by
+shifting every clock arc by the driver's delay. The second is a fast view
+written with both corners loaded, which took the slow corner's least period
+(920.64 ps for 514.52 ps) and fails on it.
 
 Paths through the SRAMs rest on the SRAM's typical-only view with a 10%
 derate, so their timing is an estimate. For flat timing of the chip, read the
