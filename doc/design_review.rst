@@ -26,7 +26,8 @@ layouts were being built. Rows DR-86 to DR-90 come from the review of the
 release 1.4 request, whose fixes were folded into the request, and DR-91 to
 DR-97 from an independent review of the release 1.4 plan (the
 specification's Release 1.4 plan section), made on the first trial ECO of
-run y1.
+run y1. Rows DR-98 and DR-99 come from a review of the layout
+scripts, and DR-100 from the first layout of release 1.4.1.
 
 .. list-table::
    :header-rows: 1
@@ -833,3 +834,31 @@ run y1.
        as the RTL does.
      - not covered by a test; the RTL and the netlist agree (equivalence
        check, run y2)
+   * - DR-98
+     - The scan stitcher sorted the flops by band first and by the key along
+       the band last, and the stable sort let the key decide, so every chain
+       ran through the bands column by column: 440.7 mm of flop-to-flop wire
+       on release 1.3's placement, 39.66 um a hop in the worst chain.
+     - major
+     - The band sort is the outer one, in the stitcher and in release 1.1's
+       ECO script, and the floorplan check bounds each chain's mean hop at
+       half the band height plus two flop pitches.
+     - the floorplan check and its column_chains fault (run z1, make
+       signoff, CI)
+   * - DR-99
+     - The routing stage read only the func mode's first constraints file, so
+       its hold repair took an SRAM input with 13 ps of slack as repaired,
+       against the 15 ps margin beyond the clock's 8 ps.
+     - major
+     - The stage reads the whole list, and every timing stage after the tree
+       stops unless the SRAM clock pins' hold uncertainty reads 23 ps.
+     - the stages' own check and make faulty_constraints (run z1, make
+       signoff, CI)
+   * - DR-100
+     - Balanced at FF alone, the delay buffers of release 1.4.1's first layout
+       put the routed axi_clk tree 46.1 ps after core_clk's at SS, over the
+       clock plan's 40 ps.
+     - major
+     - Release 1.3's recipe balances the mean of both corners' arrivals and
+       stops 15 ps short, for the routed tree's later axi_clk.
+     - the clock report (run z1: 8.8 ps at SS, -3.3 ps at FF)
