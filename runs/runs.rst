@@ -362,6 +362,51 @@ is the design area (cells and macros) in square micrometres.
      - n/a
      - n/a
      - n/a
+   * - z1
+     - 26860ef
+     - release 1.4.1 laid out to final and views; the new checks fail on release 1.4's layout, and the first 1.4.1 layout fails the clock report's tree gap (46.1 ps), mended by balancing both corners
+     - +79.4 (flow)
+     - 0
+     - +24.8 / +7.4 (flow)
+     - 0
+     - 0
+     - 14,465 (design)
+   * - z2
+     - e6d5b33
+     - .ci/run with an empty HOME: 5 passed, 0 failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - z3
+     - 26860ef
+     - make signoff --record from a clean checkout: release 1.4.1, SIGNOFF PASS and every project check passing
+     - +87.5 (extracted)
+     - 0
+     - +24.1 / +7.5 (extracted)
+     - 0
+     - 0
+     - 10,141 (cells)
+   * - z4
+     - 165c64b
+     - make signoff from a clean checkout: release 1.4.1, SIGNOFF PASS with the record check, every project check and planted fault passing
+     - +87.5 (extracted)
+     - 0
+     - +24.1 / +7.5 (extracted)
+     - 0
+     - 0
+     - 10,141 (cells)
+   * - z5
+     - 165c64b
+     - make release on z4's build: SIGNOFF PASS
+     - as z4
+     - 0
+     - as z4
+     - as z4
+     - 0
+     - as z4
 
 Records:
 
@@ -393,3 +438,5 @@ Records:
 * `x3 to x5: sign-off and release sign-off of release 1.3, and release 2.0's whole sign-off <x3_x5_signoff_1_3.rst>`_
 * `y1: release 1.4 ECO trials and the cells of each layout stage <y1_eco_trials_1_4.rst>`_
 * `y2 to y7: sign-off and release sign-off of release 1.4, release 1.3's sign-off and CI <y2_y7_signoff_1_4.rst>`_
+* `z1: scan wire and constraint checks, and release 1.4.1 layouts <z1_layouts_1_4_1.rst>`_
+* `z2 to z5: sign-off and release sign-off of release 1.4.1, and CI <z2_z6_signoff_1_4_1.rst>`_
