@@ -407,6 +407,15 @@ is the design area (cells and macros) in square micrometres.
      - as z4
      - 0
      - as z4
+   * - z6
+     - 6d113fe
+     - .ci/run with an empty HOME: 5 passed, 0 failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records:
 
@@ -439,4 +448,4 @@ Records:
 * `y1: release 1.4 ECO trials and the cells of each layout stage <y1_eco_trials_1_4.rst>`_
 * `y2 to y7: sign-off and release sign-off of release 1.4, release 1.3's sign-off and CI <y2_y7_signoff_1_4.rst>`_
 * `z1: scan wire and constraint checks, and release 1.4.1 layouts <z1_layouts_1_4_1.rst>`_
-* `z2 to z5: sign-off and release sign-off of release 1.4.1, and CI <z2_z6_signoff_1_4_1.rst>`_
+* `z2 to z6: sign-off and release sign-off of release 1.4.1, and CI <z2_z6_signoff_1_4_1.rst>`_

@@ -1,5 +1,5 @@
-z2 to z5: sign-off and release sign-off of release 1.4.1
-========================================================
+z2 to z6: sign-off and release sign-off of release 1.4.1, and CI
+================================================================
 
 Every run started from a clean checkout with an empty build folder of its
 own, four layout threads and six sign-off jobs.
@@ -21,6 +21,11 @@ own, four layout threads and six sign-off jobs.
   equal z3's, and its final DEF equals the recorded checksum.
 * z5: ``make release`` on z4's build. SIGNOFF PASS, 31 passed (frozen,
   antenna and levels n/a), the record check 18 of 18, 59.3 minutes, exit 0.
+* z6: ``.ci/run`` with an empty HOME on a clean clone of commit 6d113fe,
+  which holds every build file of the release commit: ``ci: 5 passed, 0
+  failed`` in 6 minutes, with the final DEF equal to its checksum, the
+  equivalence verdict, the scan shift run and every planted fault in the
+  summary.
 
 z4's sign-off::
 
