@@ -686,8 +686,9 @@ resource, or states that their order is free.
    * - Register write or AXI reset after a candidate handshake
      - The accepted candidate keeps its captured settings.
    * - CTRL.enable cleared while cand_valid is high
-     - A candidate offered at the edge at which the write acts is taken. A
-       later one is not taken until enable is set again.
+     - A candidate offered at the edge at which the write acts is taken if
+       the queue has room. A later one is not taken until enable is set
+       again.
    * - Refill write and a read of the same bank in one cycle
      - The read wins and the word waits in its write queue. A full queue
        forces its write, and the read that it displaces is repeated in the
