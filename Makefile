@@ -11,6 +11,7 @@ include eco/eco.mk
 include flow/release20.mk
 include eco/1.4/release14.mk
 include flow/release141.mk
+include flow/release201.mk
 include flow/cells.mk
 include flow/spares.mk
 
@@ -46,17 +47,26 @@ early: $(BLOCK_DIR)/place/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_DIR)/place/place.def
 
 # Whole sign-off
-# Lays release 1.4.1 out from synthesis to GDS and views, runs the sign-off
-# command on its configuration, then the project's own checks on the final
-# layout and the planted faults of the spare, floorplan and scan checks and
-# of the stages' constraint check. Every step runs even after a failure, and
-# the target fails if any did. SIGNOFF_FLAGS=--record renews the record of
-# figures in runs/.
+# Signs off release 1.4.1, the 1.0 GHz grade, and then release 2.0.1, the
+# 1.2 GHz grade, one after the other. Each lays its release out from
+# synthesis to GDS and views, runs the sign-off command on its configuration,
+# then the project's own checks on the final layout and the planted faults of
+# the spare, floorplan and scan checks and of the stages' constraint check.
+# Every step runs even after a failure, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews the record of figures in runs/.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 FINAL_DB := $(abspath $(BLOCK_DIR)/final/final.odb)
 
-signoff: r141-gds r141-views
+.PHONY: signoff-1.4.1 signoff-2.0.1 release-1.4.1 release-2.0.1
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-1.4.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-2.0.1 || status=1; \
+	exit $$status
+
+signoff-1.4.1: r141-gds r141-views
 	status=0; \
 	signoff run $(R141_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(R141_MAKE) final-checks || status=1; \
@@ -65,34 +75,67 @@ signoff: r141-gds r141-views
 	$(R141_MAKE) faulty_constraints || status=1; \
 	exit $$status
 
+# Release 2.0.1 has no spare cells, so it has no spare faults.
+signoff-2.0.1: r201-gds r201-views
+	status=0; \
+	signoff run $(R201_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(R201_MAKE) final-checks || status=1; \
+	$(R201_MAKE) faulty_floorplan || status=1; \
+	$(R201_MAKE) faulty_constraints || status=1; \
+	exit $$status
+
 # Release sign-off
 # Run after make signoff on the same build: the release bars allow nothing
 # open.
-release: r141-gds r141-views
+release:
+	status=0; \
+	$(MAKE) --no-print-directory release-1.4.1 || status=1; \
+	$(MAKE) --no-print-directory release-2.0.1 || status=1; \
+	exit $$status
+
+release-1.4.1: r141-gds r141-views
 	signoff run $(R141_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
 
-# Release 1.4.1's final layout, unchanged
-# A landing rebuilds release 1.4.1 to its final DEF and compares the checksum
-# with the one that make record-1.4.1 wrote from the released layout, at the
-# same thread count.
-.PHONY: check-1.4.1 record-1.4.1
-RELEASE_1_4_1_CHECKSUM := flow/release_1_4_1_final.sha256
+release-2.0.1: r201-gds r201-views
+	signoff run $(R201_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
+
+# Released final layouts, unchanged
+# A landing rebuilds each release to its final DEF and compares the checksum
+# with the one that make record-RELEASE wrote from the released layout, at
+# the same thread count.
+.PHONY: check-1.4.1 record-1.4.1 check-2.0.1 record-2.0.1
 RELEASE_THREADS := 4
 
-check-1.4.1:
-	$(MAKE) --no-print-directory THREADS=$(RELEASE_THREADS) r141-finish
-	@wanted=$$(grep -v '^#' $(RELEASE_1_4_1_CHECKSUM)); \
-	found=$$(sha256sum < $(R141_DIR)/final/final.def | cut -d' ' -f1); \
+# $(call check_release,RELEASE,PREFIX,BLOCK_DIR)
+define check_release
+	$(MAKE) --no-print-directory THREADS=$(RELEASE_THREADS) $(2)-finish
+	@wanted=$$(grep -v '^#' flow/release_$(subst .,_,$(1))_final.sha256); \
+	found=$$(sha256sum < $(3)/final/final.def | cut -d' ' -f1); \
 	if [ "$$found" = "$$wanted" ]; then \
-	  echo "PASS release 1.4.1        final DEF checksum $$found"; \
+	  echo "PASS release $(1)        final DEF checksum $$found"; \
 	else \
-	  echo "FAIL release 1.4.1        final DEF checksum $$found, released $$wanted"; exit 1; \
+	  echo "FAIL release $(1)        final DEF checksum $$found, released $$wanted"; exit 1; \
 	fi
+endef
+
+# $(call record_release,RELEASE,PREFIX,BLOCK_DIR)
+define record_release
+	$(MAKE) --no-print-directory THREADS=$(RELEASE_THREADS) $(2)-finish
+	{ echo "# Written by make record-$(1): checksum of release $(1)'s final DEF at $(RELEASE_THREADS) threads"; \
+	  sha256sum < $(3)/final/final.def | cut -d' ' -f1; } > flow/release_$(subst .,_,$(1))_final.sha256
+endef
+
+check-1.4.1:
+	$(call check_release,1.4.1,r141,$(R141_DIR))
 
 record-1.4.1:
-	$(MAKE) --no-print-directory THREADS=$(RELEASE_THREADS) r141-finish
-	{ echo "# Written by make record-1.4.1: checksum of release 1.4.1's final DEF at $(RELEASE_THREADS) threads"; \
-	  sha256sum < $(R141_DIR)/final/final.def | cut -d' ' -f1; } > $(RELEASE_1_4_1_CHECKSUM)
+	$(call record_release,1.4.1,r141,$(R141_DIR))
+
+check-2.0.1:
+	$(call check_release,2.0.1,r201,$(R201_DIR))
+
+record-2.0.1:
+	$(call record_release,2.0.1,r201,$(R201_DIR))
 
 # Project checks on the final layout
 # OLD_FILES names built files that the checks' own makes must take as they
