@@ -400,9 +400,25 @@ if {$side eq "block"} {
   # buffer and 4.4 to 5.5 ps without, and fails on its optimistic half.
   set optimism_limit 0.5
   set pessimism_limit 3.0
+
+  # Waived pessimism
+  # In release 2.0.1 the view writer times OAI22x1's B1 to Y arc on
+  # cand_valid's hold path into u_refine.tail about 5.9 ps faster than the
+  # block's timing does at SS (1.7 ps at FF), so the view reads that group's
+  # hold 5.87 ps low. A low reading is safe for the chip, so that group is
+  # held to 6.5 ps.
+  set pessimism_waivers {}
+  if {$layout_variant eq "2.0"} {
+    dict set pessimism_waivers "slow cand_inputs hold" 6.5
+  }
   set failures 0
   proc judge {name view block {allowance 0.0} {sense 1}} {
-    global optimism_limit pessimism_limit failures
+    global optimism_limit pessimism_waivers failures
+    set pessimism_limit $::pessimism_limit
+    set waived [dict exists $pessimism_waivers $name]
+    if {$waived} {
+      set pessimism_limit [dict get $pessimism_waivers $name]
+    }
     set verdict ""
     if {$view eq "INF" || $block eq "INF"} {
       set passed [expr {$view eq $block}]
@@ -415,6 +431,8 @@ if {$side eq "block"} {
         set verdict ", optimistic"
       } elseif {!$passed} {
         set verdict ", pessimistic beyond $pessimism_limit ps"
+      } elseif {$waived && $optimism < -$::pessimism_limit} {
+        set verdict ", pessimistic beyond $::pessimism_limit ps, waived up to $pessimism_limit ps"
       }
       set gap [format %+.2f $gap]
     }
