@@ -111,3 +111,19 @@ ashtarak_gme_r141,setup_slack_ns,0.087517
 ashtarak_gme_r141,synth_cells,49777
 ashtarak_gme_r141,timed_endpoints,58734
 ashtarak_gme_r141,wire_length_um,382523
+ashtarak_gme_r201,bench_block_cycles,32.05
+ashtarak_gme_r201,bench_workload_end_ns,435843
+ashtarak_gme_r201,bench_workload_start_ns,86.6
+ashtarak_gme_r201,cell_area_um2,10230.3
+ashtarak_gme_r201,core_area_um2,26481.9
+ashtarak_gme_r201,die_area_um2,27919
+ashtarak_gme_r201,excepted_endpoints,62
+ashtarak_gme_r201,exceptions,6
+ashtarak_gme_r201,hold_slack_ns,0.006965
+ashtarak_gme_r201,max_delays_ns,12.915
+ashtarak_gme_r201,period_ns,0.833
+ashtarak_gme_r201,power_mw,72.6859
+ashtarak_gme_r201,setup_slack_ns,0.072187
+ashtarak_gme_r201,synth_cells,50203
+ashtarak_gme_r201,timed_endpoints,59740
+ashtarak_gme_r201,wire_length_um,371359
