@@ -416,6 +416,33 @@ is the design area (cells and macros) in square micrometres.
      - n/a
      - n/a
      - n/a
+   * - a1
+     - 6316476
+     - release 2.0.1 laid out to final and views; the scan wire check fails on release 2.0's placement (435.9 mm) and passes on 2.0.1's (49.4 mm); the slow view reads the candidate inputs' hold 5.87 ps low
+     - +68.6 (flow)
+     - 0
+     - +21.7 / +6.4 (flow)
+     - 0
+     - 0
+     - as a2
+   * - a2
+     - 3b75dd5
+     - make signoff-2.0.1 --record from a clean checkout: release 2.0.1, SIGNOFF PASS and every project check and planted fault passing
+     - +72.2 (extracted, 833 ps)
+     - 0
+     - +20.7 / +7.0 (extracted)
+     - 0
+     - 0
+     - 10,230 (cells)
+   * - a3
+     - 3b75dd5
+     - make release-2.0.1 on a2's build: SIGNOFF PASS with the record check
+     - as a2
+     - 0
+     - as a2
+     - as a2
+     - 0
+     - as a2
 
 Records:
 
@@ -449,3 +476,5 @@ Records:
 * `y2 to y7: sign-off and release sign-off of release 1.4, release 1.3's sign-off and CI <y2_y7_signoff_1_4.rst>`_
 * `z1: scan wire and constraint checks, and release 1.4.1 layouts <z1_layouts_1_4_1.rst>`_
 * `z2 to z6: sign-off and release sign-off of release 1.4.1, and CI <z2_z6_signoff_1_4_1.rst>`_
+* `a1: scan wire check on release 2.0, and the release 2.0.1 layout <a1_layouts_2_0_1.rst>`_
+* `a2 and a3: sign-off and release sign-off of release 2.0.1 <a2_a4_signoff_2_0_1.rst>`_
