@@ -15,7 +15,8 @@ registers and transfer rules are given in the interface specification
 specification.
 
 These notes describe release 1.2, the 1.0 GHz grade. The section The 1.2 GHz
-grade gives what differs in release 2.0, and the section Release 1.3, ready
+grade gives what differs in release 2.0.1, the current layout of that grade,
+and the section Release 1.3, ready
 for metal-only fixes, what differs in release 1.3, the 1.0 GHz grade laid out
 again with spare cells, the section Release 1.4, the KEPT register in
 metal, what release 1.4 changes in release 1.3's metal layers, and the
@@ -33,15 +34,17 @@ Sign-off status).
 The 1.2 GHz grade
 =================
 
-Release 2.0 is the 1.2 GHz grade of release 1.2. It has the same function,
-registers, ID (0x474D4502), outline, pins and abstract (views/2.0/ashtarak_gme.lef
-equals views/1.2/ashtarak_gme.lef byte for byte), so the chip can place
-either grade in the same site. What it changes at the boundary is the clocks,
-the fill bandwidth that the DMA must supply, and the timing views. Inside, a
-two-entry register takes the fill port ahead of the write queues, and every
-cell is placed anew. The rest of these notes describes release 1.2 where this
-section gives no figure of its own, and the figures here come from run w2
-(see Sign-off status).
+Release 2.0.1 is the 1.2 GHz grade of release 1.2. It has release 2.0's
+function, registers and ID (0x474D4502), laid out again from synthesis with
+the scan chains band by band and the SRAM inputs' hold margin kept through
+routing. The outline, pins and abstract are those of releases 1.2 and 2.0
+(views/2.0.1/ashtarak_gme.lef equals views/1.2/ashtarak_gme.lef byte for
+byte), so the chip can place either grade in the same site. What it changes
+at the boundary is the clocks, the fill bandwidth that the DMA must supply,
+and the timing views. Inside, a two-entry register takes the fill port ahead
+of the write queues, and every cell is placed anew. The rest of these notes
+describes release 1.2 where this section gives no figure of its own, and the
+figures here come from run a2 (see Sign-off status).
 
 .. list-table::
    :header-rows: 1
@@ -52,13 +55,17 @@ section gives no figure of its own, and the figures here come from run w2
      - core_clk
      - axi_clk
    * - 1.0 GHz
-     - 1.2 (views/1.2/), 1.1 and 1.0
+     - 1.4.1 (views/), 1.4, 1.3, 1.2, 1.1 and 1.0
      - 1,000 ps
      - 2,000 ps, 500 MHz
    * - 1.2 GHz
-     - 2.0 (views/)
+     - 2.0.1 (views/2.0.1/) and 2.0 (views/2.0/)
      - 833 ps
      - 1,666 ps, 600 MHz
+
+A chip built around release 2.0 takes release 2.0.1 by exchanging the GDS,
+netlist, parasitics and timing views, and by generating its scan patterns
+again (see Scan).
 
 To place the 1.2 GHz grade, the chip must:
 
@@ -96,52 +103,52 @@ the project's view check, which also compares them with the views.
      - core_clk
      - 450 ps
      - 550 / 383 ps
-     - +79.8 ps
+     - +107.7 ps
    * - Fill request outputs
      - core_clk
      - 450 ps
      - 550 / 383 ps
-     - +100.5 ps
+     - +138.3 ps
    * - Candidate inputs
      - core_clk
      - 400 ps
      - 600 / 433 ps
-     - +75.4 ps
+     - +97.5 ps
    * - cand_ready
      - core_clk
      - 400 ps
      - 600 / 433 ps
-     - +89.1 ps
+     - +110.6 ps
    * - res_ready
      - core_clk
      - 400 ps
      - 600 / 433 ps
-     - +85.9 ps
+     - +94.9 ps
    * - Result outputs
      - core_clk
      - 400 ps
      - 600 / 433 ps
-     - +114.7 ps
+     - +144.2 ps
    * - AXI4-Lite inputs
      - axi_clk
      - 900 ps
      - 1,100 / 766 ps
-     - +248.3 ps
+     - +263.5 ps
    * - AXI4-Lite outputs
      - axi_clk
      - 900 ps
      - 1,100 / 766 ps
-     - +323.9 ps
+     - +356.3 ps
    * - Scan inputs and outputs, functional mode
      - core_clk
      - 500 ps
      - 500 / 333 ps
-     - +90.7 and +72.4 ps
+     - +101.1 and +82.4 ps
    * - core_rst_n and axi_rst_n to their synchronizers
      - none
      - wire bound
      - 500 / 416 ps
-     - +264.6 and +346.1 ps
+     - +336.1 and +349.1 ps
 
 The raw core_rst_n reaches cand_ready, fill_ready, fill_req_valid and
 res_valid within one core_clk period including the partner's budget, 833 ps
@@ -152,37 +159,37 @@ Pins, clocks and power at 1.2 GHz
 ---------------------------------
 
 Every port keeps its buffer beside the pin. The largest input pin
-capacitance in the timing views is 1.19 fF at SS and 1.27 fF at FF
-(fill_data[19]), against 3.0 fF.
+capacitance in the timing views is 1.09 fF at SS and 1.16 fF at FF
+(cand_params[56]), against 3.0 fF.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Largest input pin capacitance, extracted
+   * - Largest input pin capacitance in the timing views
      - SS
      - FF
-   * - Clock pins (core_clk)
-     - 0.84 fF
-     - 0.92 fF
+   * - Clock pins (axi_clk)
+     - 0.69 fF
+     - 0.77 fF
    * - Reset pins (axi_rst_n)
-     - 0.85 fF
-     - 0.93 fF
-   * - Fill inputs (fill_data[19])
-     - 1.19 fF
-     - 1.27 fF
-   * - Candidate inputs (cand_params[53])
-     - 1.08 fF
-     - 1.15 fF
-   * - res_ready
-     - 0.79 fF
-     - 0.87 fF
-   * - AXI4-Lite inputs (axi_wdata[19])
-     - 1.16 fF
-     - 1.23 fF
-   * - Scan inputs (scan_in[7])
-     - 0.88 fF
+     - 0.69 fF
+     - 0.76 fF
+   * - Fill inputs (fill_valid)
      - 0.96 fF
+     - 1.03 fF
+   * - Candidate inputs (cand_params[56])
+     - 1.09 fF
+     - 1.16 fF
+   * - res_ready
+     - 0.78 fF
+     - 0.85 fF
+   * - AXI4-Lite inputs (axi_wdata[21])
+     - 1.04 fF
+     - 1.11 fF
+   * - Scan inputs (scan_in[7])
+     - 0.91 fF
+     - 0.98 fF
 
 .. list-table::
    :header-rows: 1
@@ -192,20 +199,20 @@ capacitance in the timing views is 1.19 fF at SS and 1.27 fF at FF
      - SS
      - FF
    * - core_clk, 14,500 registers
-     - 269.2 ps, skew 30.0 ps
-     - 159.9 ps, skew 20.3 ps
+     - 247.7 ps, skew 23.0 ps
+     - 147.8 ps, skew 17.6 ps
    * - axi_clk, 118 registers
-     - 280.5 ps, skew 6.3 ps
-     - 157.0 ps, skew 4.7 ps
+     - 268.9 ps, skew 2.9 ps
+     - 151.2 ps, skew 2.9 ps
    * - SRAM clock pins
-     - 279.7 to 293.2 ps
-     - 165.5 to 174.3 ps
+     - 263.8 to 274.9 ps
+     - 157.3 to 164.3 ps
 
-Power on the sustained workload at TT and 1.2 GHz is 76.28 mW, against
-62.81 mW for release 1.2 at 1.0 GHz. A scored block takes 32.05 cycles, so it
-costs 76.28 mW x 32.05 x 0.833 ns = 2.04 nJ, against 2.01 nJ in release 1.2.
-The static IR drop with each SRAM at 3.6 mW is 1.73% on VDD and 1.86% on VSS,
-against 2%. All three figures are estimates, because the SRAM has a typical
+Power on the sustained workload at TT and 1.2 GHz is 72.69 mW, of which the
+clock network takes 7.26 mW, against 62.81 mW for release 1.2 at 1.0 GHz. A
+scored block takes 32.05 cycles, so it costs 72.69 mW x 32.05 x 0.833 ns =
+1.94 nJ, against 2.01 nJ in release 1.2. The static IR drop with each SRAM at
+3.6 mW is 1.54% on VDD and 1.85% on VSS, against 2%. All three figures are estimates, because the SRAM has a typical
 view only. The block's own drop comes on top of the chip's share of the
 budget.
 
@@ -449,7 +456,8 @@ Hand-off views
 
 The block is handed off as the views below, all built from the signed-off
 routed layout. ``make r141-views`` writes release 1.4.1's into
-``build/ashtarak_gme_r141/views/`` (``BUILD=FOLDER`` moves the build
+``build/ashtarak_gme_r141/views/``, and ``make r201-views`` release 2.0.1's
+into ``build/ashtarak_gme_r201/views/`` (``BUILD=FOLDER`` moves the build
 folder). Each view is rebuilt only when the content of its inputs changes.
 The views of releases 1.0 to 1.4 and 2.0 are built by the targets that this
 section names at commit ca863fb.
@@ -486,23 +494,26 @@ section names at commit ca863fb.
        this file serves both corners.
    * - Functional constraints
      - ``ashtarak_gme_func.sdc``
-     - The functional mode, core_clk at 1.0 GHz (1.2 GHz in release 2.0)
-       and axi_clk divided by 2.
+     - The functional mode, core_clk at 1.0 GHz (1.2 GHz in releases 2.0
+       and 2.0.1) and axi_clk divided by 2.
    * - Scan shift constraints
      - ``ashtarak_gme_shift.sdc``
      - The scan shift mode, both clocks at 100 MHz in phase.
 
 The first line of the abstract and of each timing view names the make target
 that wrote it. The abstract and the two timing views are also kept in the
-repository, release 1.4.1's under ``views/``, release 1.4's under
+repository, release 1.4.1's under ``views/``, release 2.0.1's under
+``views/2.0.1/``, release 1.4's under
 ``views/1.4/``, release 1.3's under ``views/1.3/``, release 2.0's under
 ``views/2.0/``, release 1.2's under ``views/1.2/``, release 1.1's under
 ``views/1.1/`` and release 1.0's under ``views/1.0/``. ``make
-r141-release-views`` copies the built ones of release 1.4.1 there, and the
-sign-off's rebuilt check fails when a kept view differs from the one just
-built (Liberty figures may differ by 1% or 0.5 ps). The abstract of every
-release is the same file, and ``make r141-check_abstract`` compares release
-1.4.1's with release 1.4's byte for byte. The layout, netlist, parasitics and
+r141-release-views`` and ``make r201-release-views`` copy the built ones of
+releases 1.4.1 and 2.0.1 there, and the sign-off's rebuilt check fails when
+a kept view differs from the one just built (Liberty figures may differ by
+1% or 0.5 ps). The abstract of every release is the same file, and ``make
+r141-check_abstract`` and ``make r201-check_abstract`` compare release
+1.4.1's with release 1.4's and release 2.0.1's with release 1.2's byte for
+byte. The layout, netlist, parasitics and
 constraints are not kept.
 
 ``make views`` first runs the floorplan check on the final layout and makes
@@ -898,10 +909,33 @@ output, so a chain of odd length shifts its data out inverted.
      - 118
      - true
 
-The table gives release 1.4.1's chains. Each chain runs band by band over
-horizontal bands 10.8 um high, so its flops are neighbours, and it holds
-other flops, in another order, than the same chain of an earlier release.
-Scan patterns must be generated again from release 1.4.1's netlist. The
+The table gives release 1.4.1's chains, and the one below release 2.0.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Chains (release 2.0.1)
+     - Clock
+     - Flops each
+     - Output
+   * - 0, 3, 6, 9 and 12
+     - core_clk
+     - 966
+     - true
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13 and 14
+     - core_clk
+     - 967
+     - inverted
+   * - 15
+     - axi_clk
+     - 118
+     - true
+
+Each chain runs band by band over horizontal bands 10.8 um high, so its
+flops are neighbours, and it holds other flops, in another order, than the
+same chain of an earlier release. Scan patterns must be generated again from
+release 1.4.1's or release 2.0.1's netlist. The
 axi_clk flops form a chain of their own, so no chain changes clock and no
 lockup latch is needed. In the functional mode the scan ports have a budget of
 500 ps against their chain's clock, and in the shift mode of 2 ns. The scan
@@ -1093,6 +1127,13 @@ paths to their synchronizers and to the handshake outputs agree within
 and 0, axi_wdata[31:26], axi_bresp, axi_rresp and scan_en, which is held low
 in the functional mode. The views hold no least-period check for axi_clk.
 
+Release 2.0.1's views read between +0.05 and -1.70 ps against the block in
+every group but one. The slow view reads the candidate inputs' hold 5.87 ps
+low (38.24 against 44.11 ps), because it times OAI22x1's B1 to Y arc on
+cand_valid's path into u_refine.tail faster than the block's own timing does.
+The check holds that group at SS to 6.5 ps in this release. A view that reads
+less slack than the block is safe for the chip.
+
 ``make r141-faulty_views`` writes two faulty views into
 ``build/ashtarak_gme_r141/faulty_views/``, and the check must fail on each
 with ``make r141-check_views
@@ -1112,6 +1153,25 @@ instance path.
 
 Sign-off status
 ===============
+
+Release 2.0.1 is signed off. ``make signoff-2.0.1 SIGNOFF_FLAGS=--record``
+from a clean checkout of commit 3b75dd5 (run a2) built release 2.0.1 to GDS
+and its views and gave SIGNOFF PASS, with the committed views equal to the
+built ones, the netlist proved against the 2.0 RTL, setup +72.2 ps at SS and
+hold +7.0 ps at FF at 833 ps. Every project check on the 2.0.1 layout and
+every planted fault passed, the scan wire check (50.1 mm, 4.35 um a hop at
+most) and the abstract against release 1.2's among them, and ``make
+release-2.0.1`` on the same build gave SIGNOFF PASS (run a3). It has no
+[frozen] table, because release 2.0's final DEF is built only at commit
+ca863fb, so the abstract check stands in for pins, pin order, outline and
+ports.
+
+Release 1.4.1 is signed off. ``make signoff`` from a clean checkout of commit
+165c64b (run z4) built release 1.4.1 to GDS and its views and gave SIGNOFF
+PASS, with the committed views equal to the built ones, setup +87.5 ps at SS
+and hold +7.5 ps at FF, and every project check and planted fault passing.
+``make release`` on the same build gave SIGNOFF PASS (run z5). Its abstract
+equals release 1.4's byte for byte.
 
 Release 1.4 is signed off. ``make signoff`` from a clean checkout of commit
 98c02c5 (run y5) built release 1.3 to its final layout, ran the ECO stage,
