@@ -1,5 +1,5 @@
-A2 and A3: sign-off and release sign-off of release 2.0.1
-=========================================================
+A2 to A4: sign-off and release sign-off of release 2.0.1, and CI
+================================================================
 
 Every run started from a clean checkout with an empty build folder of its
 own, four layout threads and six sign-off jobs.
@@ -12,6 +12,12 @@ own, four layout threads and six sign-off jobs.
 * a3: ``make release-2.0.1`` on a2's build. SIGNOFF PASS, 31 passed
   (frozen, antenna and levels n/a), the record check 18 of 18 against a2's
   rows, 31 minutes, exit 0.
+* a4: ``.ci/run`` with an empty HOME on a clean clone of commit 3d67201,
+  which holds every build file of the release commit: ``ci: 6 passed, 0
+  failed`` in 5 minutes. Both layouts were rebuilt to their checksums
+  (8e153fdc and fd86f0b9), both equivalence checks proved the placed
+  netlists, both scan shift runs passed on sixteen chains, and both planted
+  column_chains faults failed the scan wire rule (369.6 and 371.6 mm).
 
 a2's sign-off::
 
