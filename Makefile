@@ -163,9 +163,11 @@ final-checks: $(BLOCK_DIR)/final/final.odb
 
 # Small picture of the final block
 # The committed copy in doc/images is this target's output, scaled down.
+PICTURE_IMAGE ?= doc/images/ashtarak_gme.png
+
 picture: $(BLOCK_DIR)/final/final.odb
 	LAYOUT_DEF=$(BLOCK_DIR)/final/final.def PICTURE=$(BLOCK_DIR)/final/final.png PICTURE_SCALE=0.25 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(BLOCK_DIR)/final/picture.log 2>&1 \
 	  || { tail -20 $(BLOCK_DIR)/final/picture.log; exit 1; }
-	convert $(BLOCK_DIR)/final/final.png -resize 520x -colors 64 doc/images/ashtarak_gme.png
+	convert $(BLOCK_DIR)/final/final.png -resize 520x -colors 64 $(PICTURE_IMAGE)
 	grep -h "^Picture:" $(BLOCK_DIR)/final/picture.log

@@ -63,6 +63,15 @@ figures here come from run a2 (see Sign-off status).
      - 833 ps
      - 1,666 ps, 600 MHz
 
+.. image:: images/ashtarak_gme_2_0_1.png
+   :alt: Final block of release 2.0.1: the L-shaped die with the four reference
+         banks along the top of the left arm, the two source banks under the
+         notch, the M8 and M9 supply mesh, the placement channels across the
+         waist, and the notch shaded where every layer is blocked
+
+The picture shows release 2.0.1's final layout (final DEF fd86f0b9, run a2),
+drawn by ``make r201-picture``.
+
 A chip built around release 2.0 takes release 2.0.1 by exchanging the GDS,
 netlist, parasitics and timing views, and by generating its scan patterns
 again (see Scan).
