@@ -59,40 +59,35 @@ SIGNOFF_FLAGS ?=
 FINAL_DB := $(abspath $(BLOCK_DIR)/final/final.odb)
 
 .PHONY: signoff-1.4.1 signoff-2.0.1 release-1.4.1 release-2.0.1
+RELEASES := 1.4.1 2.0.1
 
-signoff:
+signoff release:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-1.4.1 || status=1; \
-	$(MAKE) --no-print-directory signoff-2.0.1 || status=1; \
+	for release in $(RELEASES); do \
+	  $(MAKE) --no-print-directory $@-$$release || status=1; \
+	done; \
 	exit $$status
+
+# $(call sign_off,CONFIG,RELEASE_MAKE,FAULTS)
+define sign_off
+	status=0; \
+	signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for step in final-checks $(3); do \
+	  $(2) $$step || status=1; \
+	done; \
+	exit $$status
+endef
 
 signoff-1.4.1: r141-gds r141-views
-	status=0; \
-	signoff run $(R141_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(R141_MAKE) final-checks || status=1; \
-	$(R141_MAKE) faulty_spares || status=1; \
-	$(R141_MAKE) faulty_floorplan || status=1; \
-	$(R141_MAKE) faulty_constraints || status=1; \
-	exit $$status
+	$(call sign_off,$(R141_SIGNOFF_CONFIG),$(R141_MAKE),faulty_spares faulty_floorplan faulty_constraints)
 
 # Release 2.0.1 has no spare cells, so it has no spare faults.
 signoff-2.0.1: r201-gds r201-views
-	status=0; \
-	signoff run $(R201_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(R201_MAKE) final-checks || status=1; \
-	$(R201_MAKE) faulty_floorplan || status=1; \
-	$(R201_MAKE) faulty_constraints || status=1; \
-	exit $$status
+	$(call sign_off,$(R201_SIGNOFF_CONFIG),$(R201_MAKE),faulty_floorplan faulty_constraints)
 
 # Release sign-off
 # Run after make signoff on the same build: the release bars allow nothing
 # open.
-release:
-	status=0; \
-	$(MAKE) --no-print-directory release-1.4.1 || status=1; \
-	$(MAKE) --no-print-directory release-2.0.1 || status=1; \
-	exit $$status
-
 release-1.4.1: r141-gds r141-views
 	signoff run $(R141_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
 
