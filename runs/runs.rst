@@ -452,6 +452,15 @@ is the design area (cells and macros) in square micrometres.
      - n/a
      - n/a
      - n/a
+   * - a5
+     - 3200eab
+     - .ci/run with an empty HOME: 6 passed, 0 failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records:
 
@@ -486,4 +495,4 @@ Records:
 * `z1: scan wire and constraint checks, and release 1.4.1 layouts <z1_layouts_1_4_1.rst>`_
 * `z2 to z6: sign-off and release sign-off of release 1.4.1, and CI <z2_z6_signoff_1_4_1.rst>`_
 * `a1: scan wire check on release 2.0, and the release 2.0.1 layout <a1_layouts_2_0_1.rst>`_
-* `a2 to a4: sign-off and release sign-off of release 2.0.1, and CI <a2_a4_signoff_2_0_1.rst>`_
+* `a2 to a5: sign-off and release sign-off of release 2.0.1, and CI <a2_a5_signoff_2_0_1.rst>`_

@@ -1,4 +1,4 @@
-A2 to A4: sign-off and release sign-off of release 2.0.1, and CI
+A2 to A5: sign-off and release sign-off of release 2.0.1, and CI
 ================================================================
 
 Every run started from a clean checkout with an empty build folder of its
@@ -18,6 +18,10 @@ own, four layout threads and six sign-off jobs.
   (8e153fdc and fd86f0b9), both equivalence checks proved the placed
   netlists, both scan shift runs passed on sixteen chains, and both planted
   column_chains faults failed the scan wire rule (369.6 and 371.6 mm).
+* a5: ``.ci/run`` with an empty HOME on a clean clone of commit 3200eab,
+  after the sign-off recipes of both releases became one make function and
+  the picture target took an output name: ``ci: 6 passed, 0 failed`` in 5
+  minutes, with both checksums as in a4.
 
 a2's sign-off::
 
